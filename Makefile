@@ -106,15 +106,22 @@ $(FLOW)/cts/wqe_engine.odb: $(FLOW)/cts/inputs.sha
 
 cts: $(FLOW)/cts/wqe_engine.odb $(call STAGE_REPORTS,cts)
 
-# routing, antennas and fill
-$(FLOW)/route/inputs.sha: $(FLOW)/cts/wqe_engine.odb flow/route.tcl flow/repair.tcl $(SETTINGS) $(SDC) FORCE
+# global routing with repair at its parasitics, then detailed routing, antennas and fill
+$(FLOW)/route/global.sha: $(FLOW)/cts/wqe_engine.odb flow/global_route.tcl flow/repair.tcl $(SETTINGS) $(SDC) FORCE
 	$(call stamp)
 
-# The detailed router's eight threads each grow a heap of their own, which took the
-# run to 29 GB. Two heaps keep it under 24 GB.
+$(FLOW)/route/global.odb: $(FLOW)/route/global.sha
+	@echo "route: global routing, log in $(@D)/global.log"
+	@$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(@D)/global.log | { grep -E "^(route|check|worst|tns|time|Error)|ERROR|GRT-0(096|101|103|119)|RSZ-00(46|62|64)" || true; }
+
+$(FLOW)/route/inputs.sha: $(FLOW)/route/global.odb flow/route.tcl $(SETTINGS) FORCE
+	$(call stamp)
+
+# The detailed router's heap grew to 29 GB with the system allocator and eight threads,
+# and jemalloc returns freed memory, which keeps it under 24 GB.
 $(FLOW)/route/wqe_engine.odb: $(FLOW)/route/inputs.sha
-	@echo "route: log in $(@D)/route.log"
-	@MALLOC_ARENA_MAX=2 $(OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log | { grep -E "^(route|check|worst|time|Error)|ERROR|GRT-0(096|101|103|119)|DRT-0199" || true; }
+	@echo "route: detailed routing, log in $(@D)/route.log"
+	@LD_PRELOAD=libjemalloc.so.2 $(OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log | { grep -E "^(route|check|time|Error)|ERROR|DRT-0199" || true; }
 
 route: $(FLOW)/route/wqe_engine.odb
 

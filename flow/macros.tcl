@@ -11,7 +11,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set m4_pitch 0.048
 set edge [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
 set bottom [expr {ceil($edge / $m4_pitch - 1e-6) * $m4_pitch}]
-set upper [expr {$bottom + 42.0}]
+
+# The lowest pin of a macro lies 48 nm above its bottom edge, closer than the 72 nm
+# that M4 keeps from the wide blockage of a macro right below, so a stacked macro
+# stands one M4 pitch above the one beneath it.
+set upper [expr {$bottom + 42.0 + $m4_pitch}]
 
 # Find the one macro below a wrapper. The wrapper may sit at any depth inside its unit,
 # and flattening may join the names with "." or "/".

@@ -96,8 +96,9 @@ proc place_edge {pins edge from to} {
   puts [format "pins: %d on the %s edge from %.2f to %.2f um" $count $edge [expr {$first / double($dbu)}] [expr {$last / double($dbu)}]]
 }
 
-# wide buses across the north edge
-place_edge [dict get $edges north] north 2.0 239.0
+# wide buses across the north edge, 2 um in from each corner
+set die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+place_edge [dict get $edges north] north 2.0 [expr {$die_width - 2.0}]
 
 # register, test, clock and reset pins on the west edge, above the macro band
 place_edge [dict get $edges west] west 158.0 90.0

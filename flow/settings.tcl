@@ -39,12 +39,13 @@ set synth_tie_high {TIEHIx1_ASAP7_75t_L H}
 set synth_tie_low {TIELOx1_ASAP7_75t_L L}
 set synth_buffer {BUFx2_ASAP7_75t_L A Y}
 
-# floorplan: the outline holds until RTL freeze. The core keeps a margin of one row or
-# four sites from the die, so that no rail or strap reaches the die edge and becomes a
-# pin, and stops 0.9 um short of the north edge, so that the straps end clear of the
-# bus pins.
-set die_area {0 0 241 161}
-set core_area {0.216 0.27 240.784 160.11}
+# floorplan: the outline frozen with the RTL, from scripts/freeze_outline.tcl on the
+# clock-tree database at 241 x 161 um (cells 11,440 um2 and macros 12,991 um2 at 53%
+# of the core, 1.5:1). The core keeps a margin of one row or four sites from the die,
+# so that no rail or strap reaches the die edge and becomes a pin, and stops 0.9 um
+# short of the north edge, so that the straps end clear of the bus pins.
+set die_area {0 0 263.412 176.67}
+set core_area {0.216 0.27 263.196 175.77}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

@@ -79,13 +79,13 @@ verdict macros $faults
 # The band is 84 um high on the core's south edge, and its groups lie in their planned
 # stretches: contexts 0 to 91 um, ready lists 91 to 120, metadata and pool 120 to 231.
 # The band may start up to one M4 track pitch above the edge, where the macros' pins
-# meet the tracks.
+# meet the tracks, and a stacked macro stands one pitch above the one below.
 set faults {}
 set track_step 0.048
 set stretches {ctx_ram {0 91} list_ram {91 120} meta_ram {120 231} pool_ram {120 231}}
 foreach inst $macros {
   set box [$inst getBBox]
-  if {[um [$box yMax]] > [um [$core yMin]] + 84.0 + $track_step + 0.001} {
+  if {[um [$box yMax]] > [um [$core yMin]] + 84.0 + 2 * $track_step + 0.001} {
     lappend faults "[$inst getName] rises above the 84 um band"
   }
   set group ""
@@ -114,7 +114,7 @@ foreach slice {0 1 2 3} {
   }
   if {$upper eq "" || $lower eq ""} {
     lappend faults "pool slice $slice is incomplete"
-  } elseif {[$upper xMin] != [$lower xMin] || [$upper yMin] != [$lower yMax] || [um [$lower yMin]] - [um [$core yMin]] > $track_step + 0.001} {
+  } elseif {[$upper xMin] != [$lower xMin] || [$upper yMin] < [$lower yMax] || [um [$upper yMin]] - [um [$lower yMax]] > $track_step + 0.001 || [um [$lower yMin]] - [um [$core yMin]] > $track_step + 0.001} {
     lappend faults "pool slice $slice: bank 0 does not stand on bank 1 at the south edge"
   }
 }
