@@ -3,7 +3,8 @@ Implementation flow
 
 The block is built by a small Tcl flow in ``flow/``, run by the root ``Makefile``.
 Yosys synthesizes the RTL flat, and OpenROAD takes the netlist through floorplan,
-scan flop swap and placement. Every stage reads the previous stage's result and writes
+scan flop swap, placement, scan stitching, clock trees, global and detailed routing to
+the final database, from which KLayout streams the GDS. Every stage reads the previous stage's result and writes
 its own database under ``build/flow/STAGE/``, beside its log and reports.
 
 Running the flow
@@ -37,6 +38,25 @@ You run every command from the repository's root. The flow needs the installed
      - ``signoff run signoff/wqe_engine.toml --early`` on the placed database
    * - ``make ci-flow``
      - all of the above, as CI runs them
+   * - ``make stitch``
+     - ``build/flow/stitch/wqe_engine.odb``: 20 scan chains stitched in placement order
+   * - ``make cts``
+     - ``build/flow/cts/wqe_engine.odb``: clock trees and repair, with timing of every
+       mode at SS and FF and clock arrivals at each corner
+   * - ``make route``
+     - ``build/flow/route/global.odb`` after global routing and its repair, then
+       ``wqe_engine.odb`` after detailed routing and fill
+   * - ``make final``
+     - ``build/flow/final/wqe_engine.odb``, DEF, SPEF, GDS and the timing reports
+   * - ``make signoff``
+     - every stage to the GDS, then ``signoff run signoff/wqe_engine.toml`` and
+       ``make check-own``
+   * - ``make check-own``
+     - the project's own checks on the final database (see below)
+   * - ``make views``
+     - the hand-off views in ``build/views`` (:doc:`integration`)
+   * - ``make picture``
+     - ``doc/layout.png`` from the final database
    * - ``make pins``
      - regenerates ``views/wqe_engine.pins`` from the RTL ports
 
@@ -63,7 +83,7 @@ Synthesis
    The ``ICGx1`` clock gates of ``wqe_clock_gate`` are kept as instantiated.
 
 Floorplan
-   ``flow/floorplan.tcl`` sets the 241 x 161 um outline, places the macros by
+   ``flow/floorplan.tcl`` sets the frozen 263.412 x 176.670 um outline, places the macros by
    ``flow/macros.tcl``, cuts the rows around them, adds taps, builds the power grid by
    ``flow/pdn.tcl`` and places the pins by ``flow/pins.tcl``. The core keeps one row
    from the south edge and four sites from the west and east edges, so that no rail
@@ -82,9 +102,40 @@ Placement
    and MBIST modes in sessions of their own, with scan flops, clock gates, 5% OCV and
    the uncertainty in place and ideal clocks.
 
-Later stages (clock tree, routing, final) follow the same pattern in the
-``Makefile``: a stamp over the previous database and the stage's script, and a
-database of their own.
+Scan stitching
+   ``flow/stitch.tcl`` builds 20 chains of equal length within one flop. Each chain
+   takes a horizontal band of flops, chain 0 the northernmost, ordered in serpentine
+   columns. The few ``clk_reg`` flops join a chain in its middle between two lockup
+   latches (``DLLx1``), and no chain ends on a synchronizer's first stage. The scan
+   enable and long chain wires are buffered at the shift rate.
+
+Clock trees
+   ``flow/cts.tcl`` takes the macros' clock pins off ``clk_core`` and builds both trees
+   with ``BUFx4`` to ``BUFx12``, clock wires estimated as M5. Each macro then gets a
+   ``BUFx12f`` of its own in the channel it faces, fed from the leaf net whose arrival
+   best matches the flops that write the macro. ``flow/repair.tcl`` repairs setup and
+   then hold in the functional, BIST and shift modes in turn, at SS and FF, with the
+   ``HB`` delay cells freed for hold.
+
+Global routing
+   ``flow/global_route.tcl`` routes on M2 to M7 (clocks M4 to M7) with capacity held
+   back on M2 (50%), M3 (35%) and M4 to M7 (25%), repairs every mode again at the
+   routes' parasitics, legalizes and reroutes the changed nets, and must end without
+   overflow.
+
+Detailed routing
+   ``flow/route.tcl`` routes from the global routes and must end without violations.
+   It then checks antennas, fills every row with the filler of each flavour and
+   connects the supplies.
+
+Final
+   ``flow/final.tcl`` checks the routed database once more and writes the final
+   database, DEF and SPEF. ``scripts/stream_gds.py`` merges the cells' GDS in KLayout
+   with the platform's layer map, the fakeram macros staying black boxes.
+
+The timing reports after the tree and at the end come from
+``scripts/timing_report.tcl``, one OpenROAD session for each mode and corner, and the
+clock arrivals from ``scripts/clock_report.tcl``.
 
 Macro placement
 ---------------
@@ -199,3 +250,34 @@ bad input on the placed database (an SDC naming a missing port, an output withou
 delay, two overlapping macros, an open supply pin and a netlist turned to SLVT) and
 passes only if every check stops with its own message. Its SDC files are in
 ``tests/cases/``.
+
+The project's own checks
+------------------------
+
+``make check-own`` runs the checks that the sign-off command does not make, each on the
+final database unless named, and fails if any fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+   * - ``check-xreset``
+     - four-state simulation in Icarus of the synthesized netlist and of the RTL, in
+       which no control output is unknown after reset
+   * - ``check-slvt``
+     - SLVT at most 32% of the standard cells
+   * - ``check-chains``
+     - 20 chains from ``scan_in`` to ``scan_out`` within 5% of each other, a lockup latch
+       at each clock change, no chain end on a synchronizer's first stage
+   * - ``check-scan-shift``
+     - a pattern shifted through every chain in simulation of the final netlist
+   * - ``check-util``
+     - utilization of cells, taps and macros over the core at 53% plus or minus one
+       point on the clock-tree database, where the outline was frozen, and the final
+       figure beside it
+
+``make check-own-faults`` gives each check a bad input (a cut reset, an all-SLVT
+netlist, unbalanced and badly ended chains, a blocked clock gate, a core cut to 90% of
+its height, missing files) and passes only if every check fails on it. The SDC sets no
+limit on clock-path slew, so no own clock slew check is made.

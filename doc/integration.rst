@@ -12,9 +12,10 @@ resets in :doc:`plan`.
 Outline and pins
 ----------------
 
-The outline is 241 x 161 um with its origin at the lower-left corner. The long north edge
-faces the fabric and carries the four wide buses. The west edge carries the register
-port, the test pins, the clocks and the resets. The other edges have no signal pins.
+The outline is 263.412 x 176.670 um, frozen with the RTL, with its origin at the
+lower-left corner. The long north edge faces the fabric and carries the four wide
+buses. The west edge carries the register port, the test pins, the clocks and the
+resets. The other edges have no signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +27,19 @@ port, the test pins, the clocks and the resets. The other edges have no signal p
    * - doorbell (``db_*``)
      - 66
      - north, M5
-     - x 2.03 to 23.82
+     - x 2.03 to 25.88
    * - read request (``rdreq_*``)
      - 98
      - north, M5
-     - x 24.16 to 56.65
+     - x 26.22 to 61.84
    * - completion (``cpl_*``)
      - 266
      - north, M5
-     - x 56.99 to 145.84
+     - x 62.22 to 159.42
    * - segment bus (``seg_*``)
      - 278
      - north, M5
-     - x 146.17 to 239.00
+     - x 159.80 to 261.42
    * - register port (``reg_*``)
      - 79
      - west, M4

@@ -473,11 +473,19 @@ Outline
 The 17 macros cover 12,991 um2 (four 256x128 at 1,404.5 um2, eight 256x64 at 702.2 um2
 and five 256x32 at 351.1 um2). The standard cells with scan are planned at 7,500 um2,
 about 50,000 cells at an average of 0.15 um2. Utilization is the area of macros and
-cells over the outline. At 53% the outline is 38,660 um2, which at 1.5:1 gives
-240.8 x 160.5 um. The first outline is therefore 241 x 161 um (38,801 um2, 52.8%). At
-RTL freeze it is replaced by the rectangle of about 1.5:1 that gives 53% with the frozen
-netlist, which must keep the least width derived below. About 2,000 delay cells for hold
-repair at the 1,354 macro input pins must fit in that area.
+cells over the core. At 53% the outline is 38,660 um2, which at 1.5:1 gives
+240.8 x 160.5 um. The first outline was therefore 241 x 161 um (38,801 um2, 52.8%).
+
+The RTL is frozen at commit b21264c, and the outline with it. The netlist then held
+52,766 cells after synthesis, and after scan, taps, the clock trees and hold repair its
+cells covered 11,440 um2 on the first outline, 63.4% of that core with the macros.
+``scripts/freeze_outline.tcl`` (``FREEZE_DB=<clock-tree database>``) computes the core
+that this netlist fills to 53% at 1.5:1, rounded to whole sites and rows:
+262.98 x 175.50 um. With the margins of one row or four sites at the edges, and 0.9 um
+at the north edge, the die is 263.412 x 176.670 um (46,537 um2). This outline is kept
+from now on, and ``make check-util`` holds the clock-tree database to 53% plus or minus
+one point of it. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 Macro band
 ~~~~~~~~~~
@@ -508,9 +516,10 @@ collars, read registers, hold delay cells and bank logic.
 
 Each pool column holds one 64-bit slice of both banks, bank 0 above bank 1. The macros
 are 158.84 um wide in all, and six channels of 12 um bring the band to 230.84 um. This
-is the least core width. Channels of 14 um would need 242.84 um, more than the outline
-allows, which is why the channels are 12 um. The 241-um outline leaves about 5 um at
-each end of the band for the core's edge margins.
+is the least core width. Channels of 14 um would have needed 242.84 um, more than the
+first outline allowed, which is why the channels are 12 um. The band starts at the
+core's west edge, and the frozen core leaves about 32 um of standard-cell rows east of
+it.
 
 North band
 ~~~~~~~~~~
@@ -536,19 +545,20 @@ with its valid and ready pins first and then its fields LSB first.
      - x on the north edge (um, about)
    * - doorbell
      - 66
-     - 2 to 24
+     - 2 to 26
    * - read request
      - 98
-     - 24 to 57
+     - 26 to 62
    * - completion
      - 266
-     - 57 to 146
+     - 62 to 159
    * - segment bus
      - 278
-     - 146 to 239
+     - 160 to 261
 
-The 708 pins are spread evenly on M5 from 2 to 239 um, an average pitch of 0.335 um or
-about seven M5 tracks, each pin on a track and at least two tracks from the next. The
+The 708 pins are spread evenly on M5 from 2 um to 2 um short of the die's east edge
+(2.0 to 261.4 um on the frozen outline), an average pitch of 0.367 um or about eight
+M5 tracks, each pin on a track and at least two tracks from the next. The
 west edge carries the clocks, resets, register port, scan and MBIST pins, 127 in all,
 on M4 between 90 and 158 um from the south edge, above the macro band.
 

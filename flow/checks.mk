@@ -5,16 +5,19 @@ CHECK_NETLIST ?= $(FLOW)/synth/wqe_engine.v
 CHECK_DB ?= $(FLOW)/final/wqe_engine.odb
 SCAN_CHAINS ?= 20
 SCAN_BALANCE ?= 0.05
+UTIL_FROZEN_DB ?= $(FLOW)/cts/wqe_engine.odb
+UTIL_TARGET ?= 0.53
+UTIL_TOLERANCE ?= 0.01
 MACRO_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeram7_256x32.sv
 CHECK_OPENROAD := timeout 3600 openroad -no_init -no_splash -exit -threads 2
-export SCAN_CHAINS SCAN_BALANCE
+export SCAN_CHAINS SCAN_BALANCE UTIL_TARGET UTIL_TOLERANCE
 
-.PHONY: check-own check-xreset check-xreset-netlist check-xreset-rtl check-slvt check-chains check-scan-shift check-own-faults
+.PHONY: check-own check-xreset check-xreset-netlist check-xreset-rtl check-slvt check-chains check-scan-shift check-util check-own-faults
 
 # every check, reporting each
 check-own:
 	@failed=""; \
-	for check in check-xreset check-slvt check-chains check-scan-shift; do \
+	for check in check-xreset check-slvt check-chains check-scan-shift check-util; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-own: FAIL in$$failed"; exit 1; fi; \
@@ -54,6 +57,13 @@ check-chains:
 	@mkdir -p $(CHECKS)/chains
 	CHECK_DESIGN=$(CHECK_DB) SCAN_TABLE=$(CHECKS)/chains/chains.hex $(CHECK_OPENROAD) scripts/check_scan.tcl 2>&1 | tee $(CHECKS)/chains/chains.log || { grep -q "^CHAINS FAIL" $(CHECKS)/chains/chains.log || echo "CHAINS FAIL"; exit 1; }
 
+# The outline was frozen for 53% on the clock-tree database, so that database is
+# judged, and the final one is measured beside it.
+check-util:
+	@mkdir -p $(CHECKS)/util
+	UTIL_DB=$(UTIL_FROZEN_DB) UTIL_JUDGE=1 $(CHECK_OPENROAD) scripts/check_util.tcl 2>&1 | tee $(CHECKS)/util/frozen.log || { grep -q "^UTIL FAIL" $(CHECKS)/util/frozen.log || echo "UTIL FAIL"; exit 1; }
+	UTIL_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_util.tcl 2>&1 | tee $(CHECKS)/util/final.log || { grep -q "^UTIL FAIL" $(CHECKS)/util/final.log || echo "UTIL FAIL"; exit 1; }
+
 # a pattern through every chain of the final layout
 check-scan-shift: $(CELL_MODELS)
 	scripts/check_scan.sh $(CHECK_DB) $(CHECKS)/shift $(SIM_MODELS)
@@ -91,6 +101,10 @@ check-own-faults: $(CELL_MODELS)
 	@grep -E "^chains: chain [0-9]+: no lockup latch" $(FAULTS)/chains_no_lockup.log
 	! scripts/check_scan.sh $(FAULTS)/gate_blocked.v $(FAULTS)/shift_gate_blocked $(SIM_MODELS) > $(FAULTS)/shift_gate_blocked.log 2>&1
 	@grep -E "^scan: chain +[0-9]+ .* [1-9][0-9]* wrong|^SCAN SHIFT FAIL:" $(FAULTS)/shift_gate_blocked.log
+	@echo "faults: clock-tree database on a core cut to 90% of its height"
+	FAULT_DB=$(UTIL_FROZEN_DB) FAULT_OUT=$(FAULTS)/small_core.odb $(CHECK_OPENROAD) scripts/shrink_core.tcl > $(FAULTS)/small_core.log 2>&1
+	! UTIL_DB=$(FAULTS)/small_core.odb UTIL_JUDGE=1 $(CHECK_OPENROAD) scripts/check_util.tcl > $(FAULTS)/util_small_core.log 2>&1
+	@grep "^util: .* is outside" $(FAULTS)/util_small_core.log
 	@echo "faults: missing inputs"
 	! scripts/xreset/run.sh $(FAULTS)/missing $(SIM_MODELS) $(FAULTS)/missing.v > $(FAULTS)/missing_xreset.log 2>&1
 	@grep "^xreset: missing input" $(FAULTS)/missing_xreset.log
@@ -100,4 +114,6 @@ check-own-faults: $(CELL_MODELS)
 	@grep "^chains: missing input" $(FAULTS)/missing_chains.log
 	! scripts/check_scan.sh $(FAULTS)/missing.odb $(FAULTS)/missing_shift $(SIM_MODELS) > $(FAULTS)/missing_shift.log 2>&1
 	@grep "^scan: missing input" $(FAULTS)/missing_shift.log
+	! UTIL_DB=$(FAULTS)/missing.odb UTIL_JUDGE=1 $(CHECK_OPENROAD) scripts/check_util.tcl > $(FAULTS)/missing_util.log 2>&1
+	@grep "^util: missing input" $(FAULTS)/missing_util.log
 	@echo "faults: PASS, every check failed on its fault"
