@@ -43,7 +43,7 @@
       "+test=backpressure",
       "+test=wrap",
       "+test=bad",
-      "+test=fairness",
+      "+test=fairness +fault=u_ctx_ram3/57/70/1",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min",

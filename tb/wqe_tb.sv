@@ -2141,21 +2141,25 @@ module wqe_tb;
     return 32;
   endfunction
 
-  task automatic test_mbist_fault();
+  // read the +fault list and find the result that March C- must report for each macro
+  task automatic expected_faults(output logic [16:0] fail_mask, output logic [7:0] fail_address[MACROS],
+                                 output logic [6:0] fail_bit[MACROS], output logic valid);
     string faults;
     string fields[$];
     string field;
-    logic [16:0] fail_mask;
-    logic [7:0] fail_address[MACROS];
-    logic [6:0] fail_bit[MACROS];
     int fault_macro[$];
     int fault_address[$];
     int fault_bit[$];
     int fault_value[$];
-    int cycles_taken;
 
+    fail_mask = '0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      fail_address[macro] = '0;
+      fail_bit[macro] = '0;
+    end
+    valid = 1'b0;
     if (!$value$plusargs("fault=%s", faults)) begin
-      fail("mbist_fault needs +fault=NAME/ADDRESS/BIT/VALUE,...");
+      fail("no +fault=NAME/ADDRESS/BIT/VALUE,... list");
       return;
     end
 
@@ -2194,13 +2198,10 @@ module wqe_tb;
     end
 
     // find the first failing read in March C- order (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0)
-    fail_mask = '0;
     for (int macro = 0; macro < MACROS; macro++) begin
       logic found;
       int read_values[5];
       int directions[5];
-      fail_address[macro] = '0;
-      fail_bit[macro] = '0;
       read_values = '{0, 1, 0, 1, 0};
       directions = '{1, 1, 0, 0, 1};
       found = 1'b0;
@@ -2226,6 +2227,20 @@ module wqe_tb;
       end
     end
     note($sformatf("macros expected to fail: %b", fail_mask));
+    valid = 1'b1;
+  endtask
+
+  task automatic test_mbist_fault();
+    logic [16:0] fail_mask;
+    logic [7:0] fail_address[MACROS];
+    logic [6:0] fail_bit[MACROS];
+    logic valid;
+    int cycles_taken;
+
+    expected_faults(fail_mask, fail_address, fail_bit, valid);
+    if (!valid) begin
+      return;
+    end
 
     power_on();
     mbist_en = 1'b1;
@@ -2246,6 +2261,26 @@ module wqe_tb;
                 $sformatf("MBIST_RESULT %0d after the register reset", macro));
     end
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("mbist pins not cleared by the register reset");
+    mbist_en = 1'b0;
+  endtask
+
+  // run MBIST at the end of another test, whose faults lie where its traffic never reads
+  task automatic fault_pass();
+    logic [16:0] fail_mask;
+    logic [7:0] fail_address[MACROS];
+    logic [6:0] fail_bit[MACROS];
+    logic valid;
+    int cycles_taken;
+
+    expected_faults(fail_mask, fail_address, fail_bit, valid);
+    if (!valid) begin
+      return;
+    end
+    note("MBIST pass with the listed faults");
+    mbist_en = 1'b1;
+    core_cycles(8);
+    run_mbist(cycles_taken);
+    check_mbist_results(fail_mask, fail_address, fail_bit, 1'b1, "after the closing MBIST pass");
     mbist_en = 1'b0;
   endtask
 
@@ -2278,10 +2313,11 @@ module wqe_tb;
   // race a slot's last pool write against the reader on the same bank
   // Slot A's WQEs of a control and two scatter-gather units alternate the banks and end on the
   // bank that slot B's four control-only WQEs then read in a row. Slot C's second beat goes to that
-  // bank behind slot D's first, and its data must still leave intact.
+  // bank behind slot D's first, or in the second sweep behind slot E's second, and its data must
+  // still leave intact.
   task automatic pool_bank_race();
     int queues[6];
-    int tags[6];
+    int tags[7];
     int kinds[6];
     int blocks[6];
     kinds = '{-1, 3, 2, 1, 2, 2};
@@ -2327,6 +2363,45 @@ module wqe_tb;
       fabric_hold = 1'b0;
     end
     note($sformatf("pool bank race: 32 trials, %0d segment beats so far", seg_beats_total));
+
+    // queue C's last write behind E's second beat while B is read
+    // Both beats are odd and write no slot metadata, so the row prefetch runs on and the decoder
+    // reaches C while C's write still waits. A regular filler slot restarts the decoder at the same
+    // beat in every trial, and every second trial adds a read so that the two banks swap roles.
+    kinds[0] = 3;
+    for (int trial = 0; trial < 24; trial++) begin
+      int offset;
+      offset = trial / 2;
+      fabric_hold = 1'b1;
+      for (int index = 0; index < 6; index++) begin
+        held_read(queues[index], blocks[index], kinds[index], tags[index]);
+      end
+      if (trial % 2 == 1) begin
+        held_read(queues[4], 1, 2, tags[6]);
+      end
+
+      // return all but the second beats of C and E while the bus stalls
+      seg_ready_pct = 0;
+      for (int index = 0; index < 3; index++) begin
+        repeat (8) fabric_script.push_back(tags[index]);
+      end
+      fabric_script.push_back(tags[3]);
+      repeat (2) fabric_script.push_back(tags[4]);
+      fabric_script.push_back(tags[5]);
+      if (trial % 2 == 1) begin
+        repeat (2) fabric_script.push_back(tags[6]);
+      end
+      core_cycles(40);
+
+      // restart the bus and send E's second beat and then C's
+      seg_ready_pct = 100;
+      core_cycles(offset);
+      fabric_script.push_back(tags[5]);
+      fabric_script.push_back(tags[3]);
+      wait_idle(2000, $sformatf("pool queue race, offset %0d", offset));
+      fabric_hold = 1'b0;
+    end
+    note($sformatf("pool queue race: 24 trials, %0d segment beats so far", seg_beats_total));
   endtask
 
   // interleave completions of full 256-byte reads beat by beat
@@ -2399,6 +2474,9 @@ module wqe_tb;
       "interleave": test_interleave();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (test_name != "mbist_fault" && $test$plusargs("fault=")) begin
+      fault_pass();
+    end
 
     note($sformatf("done: %0d reads, %0d segment beats, %0d errors", reads_total, seg_beats_total, errors));
     figure("cycles", int'(cycle));
