@@ -174,9 +174,12 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
        waiting in the ready FIFO with every tag in use is disabled by a context write,
        and its pop issues no read and clears the scheduled bit. Enabled again and rung
        with the same PI, it fetches the rest.
-   * - ``+test=fairness``
+   * - ``+test=fairness +fault=...``
      - One queue in bank 0 and three in bank 1, 40 batches each. While all four have
-       work, no queue may lead another by more than two batches.
+       work, no queue may lead another by more than two batches. The ``+fault`` entry puts
+       a stuck-at-1 fault into bit 70 (byte group 8) of ``u_ctx_ram3`` at address 57, in
+       bank 3, which the test never uses. An MBIST pass at the end must report that bit
+       and pass every other macro.
    * - ``+test=reset_core``
      - ``rst_core_n`` for 20 cycles with at least 8 reads outstanding and a doorbell
        waiting. A STATUS read starts in the first ``clk_reg`` cycle after the release,
@@ -218,7 +221,9 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
        that March C- reaches later, at a lower address. Every macro must fail with the
        first failing address and lowest failing bit that March C- meets first. The
        bench works these out from the ``+fault`` list and rejects a fault outside its
-       macro. Results survive a core reset and a register reset clears them.
+       macro. Results survive a core reset and a register reset clears them. A
+       ``+fault`` list given to any other test adds the same check in an MBIST pass at
+       the end of that test.
    * - ``+test=interleave``
      - Eight queues with 16 WQEs each of a control unit and three scatter-gather units
        (three bus beats per two pool beats). Host latency 16 cycles, completions
@@ -229,7 +234,11 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
        pool bank five times in a row. A one-block slot and the next slot are returned
        with the first's second beat behind the second's first beat in that bank, 2
        cycles before to 13 cycles after ``seg_ready`` rises. Their beats must leave
-       intact.
+       intact. Then 24 times, with the first slot built like the second so that the
+       decoder always restarts at the same beat, all beats but two are returned while
+       ``seg_ready`` is low. From 0 to 11 cycles after it rises, the second beat of a
+       later slot and then that of the one-block slot follow into the bank that is read
+       five times in a row, on both slot parities.
 
 Figures
 -------
@@ -271,13 +280,14 @@ events. It runs only the default ``TAGS``, since it overrides no parameter. The 
 seven-cycle latencies from pool read to segment bus are not visible at the pins and are
 asserted in the RTL, and the bench checks the rate that they allow. A BIST run reports
 one failing bit for each macro, so the fault run checks the failing-bit search of each
-macro in one byte group only. Resets are released away from clock edges, so the
-synchronizers are not driven into metastability. A context command during an MBIST run
-is checked only for its acknowledge.
+macro in one byte group only, and the fairness run checks ``u_ctx_ram3`` in a second
+one. Resets are released away from clock edges, so the synchronizers are not driven into
+metastability. A context command during an MBIST run is checked only for its
+acknowledge.
 
 The hold that keeps the decoder off a slot while one of its pool writes still waits in
-a bank queue cannot be shown needed from the pins. In the pool bank race a decoder
-without the hold reads the last written row one cycle after its write at the closest.
-The decoder starts a slot about five cycles after its last beat arrives, and one bank
-can be read at most five times in a row. Each further write queued ahead of the slot's
-last beat also delays that beat, and with it the slot, by a cycle.
+a bank queue shows at the pins only in the second sweep of the interleave test, at one
+offset. The slot's last write must wait behind another write while one bank is read five
+times in a row. The write ahead must come from an odd beat, because an even beat also
+writes slot metadata, which holds off the row prefetch and so delays the decoder as much
+as the write.

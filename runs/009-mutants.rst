@@ -52,3 +52,42 @@ run.
 
 Coverage (``--only coverage``, commit 2ec137e) reached 99.2% of lines and 98.5% of
 branches, against 90%.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+   * - before (commit b21264c)
+     - 29 of 30
+     - 19 of 20
+   * - after (commit 91f5192)
+     - 30 of 30
+     - 20 of 20
+
+The encoder mutant of ``u_ctx_ram3`` is caught by the fairness run. Its ``+fault`` entry
+puts a stuck-at-1 fault into bit 70 at address 57 of that macro, in bank 3, which the
+fairness test never uses, and an MBIST pass at the end of the run must report bit 70.
+With the mutant, byte group 8 takes the lowest bit of group 12 and reports bit 64.
+
+The ``check_busy`` mutant is caught by a second sweep in the interleave run. Slot C's last
+beat waits in a bank queue behind the second beat of a later slot while slot B's four
+control-only rows are read from that bank, and a decoder without the hold reads C's row
+one cycle before the write. The beat ahead must be odd, because an even beat also writes
+slot metadata and holds off the row prefetch, which is why the first sweep never showed
+the mutant. It is caught at one offset of the twelve, on both bank parities.
+
+Coverage (commit 91f5192) stayed at 99.2% of lines and 98.5% of branches. The twelve
+runs take 8.1 s together, and the workload figures stayed at 971 segment beats and 500
+context read-modify-writes per 1,000 cycles.
+
+Another draw (``--seed 2``) catches 23 of 30 and 19 of 20, below the bar for all modules,
+and no survivor was proved equivalent. They are a pool address bit inverted behind the BIST
+collar, the reset values of two ready-list BIST compare stages, the failing-bit encoder of
+``u_pool_ram6``, the row prefetch room count, bit 14 of the issuer's incremented middle
+address bits, the scheduled bit of a bypass candidate in context bank 1, and reserved bit
+41 of that bank's result word, which the bench always writes as 0.
