@@ -60,8 +60,8 @@ Bench structure
    * - host software
      - keeps a ring per queue, writes random legal WQEs of every segment type, never
        lets a WQE cross a 256-byte boundary or the ring overrun, and rings a doorbell
-       after each group of WQEs. Each ring base lies in its own 2 MB region, so a read
-       address names its queue.
+       after each group of WQEs. Each ring lies in its own 2 MB region, or in two for a
+       ring that crosses a region boundary, so a read address names its queue.
    * - register driver
      - one transfer at a time by the port's rules, with random address and data while
        ``reg_req`` is low
@@ -147,22 +147,28 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
        levels of 20% to 80% drawn again in every cycle, random doorbell gaps and idle
        completion cycles, every beat checked.
    * - ``+test=wrap``
-     - Four queues in different banks with rings of 4, 8, 16 and 32,768 blocks step
-       FI and PI across the 16-bit wrap (from 0xFFF8, 0xFFFE, 0xFFFC and 0xFFF0 to
-       0x0004, 0x0004, 0x0007 and 0x0010) with doorbells at chosen PIs, including the
-       cases FI 0xFFFE, PI 0xFFFF and FI 0xFFFC, PI 0x0001. The contexts are read
-       back. Four more queues then carry random traffic across the wrap. Then, in each
-       bank, a queue takes every tag with completions held, and a context write moves
-       its FI to 0x0702 (ring of 1,024 blocks) or 0xFF7E (ring of 512). A legal doorbell
-       and a test doorbell ring back to back from four successive cycles, which meet
-       every phase of the bank's frame, with test PIs at FI, FI - 1, FI - 4,
-       FI + size - 1, FI + size and FI + size + 1. One read at a time is then released,
-       and a single doorbell rings 0 to 15 cycles later, from each of four successive
-       cycles, 64 times. Below 0x0800 it adds a batch, and FI reaches 0x0800 at the last
-       fetch. Across the wrap it carries a PI one block beyond the ring as seen from the
-       FI after the next fetch, so it must be dropped. These cases put two doorbells, a
-       fetch and then a doorbell, and a doorbell and then a fetch of one queue into one
-       frame.
+     - Four queues in different banks with rings of 4, 8, 16 and 32,768 blocks step FI
+       and PI across the 16-bit wrap (from 0xFFF8, 0xFFFE, 0xFFFC and 0xFFF0 to 0x0004,
+       0x0004, 0x0007 and 0x0010) with doorbells at chosen PIs, including the cases FI
+       0xFFFE, PI 0xFFFF and FI 0xFFFC, PI 0x0001. The contexts are read back. Four more
+       queues then carry random traffic across the wrap. Then, in each bank, a queue
+       takes every tag with completions held, and a context write moves its FI to 0x0702
+       (ring of 1,024 blocks) or 0xFF7E (ring of 512). A legal doorbell and a test
+       doorbell ring back to back from four successive cycles, which meet every phase of
+       the bank's frame, with test PIs at FI, FI - 1, FI - 4, FI + size - 1, FI + size
+       and FI + size + 1. One read at a time is then released, and a single doorbell
+       rings 0 to 15 cycles later, from each of four successive cycles, 64 times. Below
+       0x0800 it adds a batch, and FI reaches 0x0800 at the last fetch. Across the wrap
+       it carries a PI one block beyond the ring as seen from the FI after the next
+       fetch, so it must be dropped. These cases put two doorbells, a fetch and then a
+       doorbell, and a doorbell and then a fetch of one queue into one frame. Before the
+       reads are released, two legal doorbells ring back to back from each of four
+       successive cycles, and QUEUE_STATUS must read scheduled and busy after each pair.
+       The context written for the test has all reserved bits set, and the final read
+       must show them unchanged. Last, four queues with rings of 16 and 32 blocks that
+       cross a 2 MB boundary carry random traffic. Below the boundary their region
+       numbers end in 15, 20, 3 and 0 one bits, so the carry into the upper address bits
+       runs that far.
    * - ``+test=bad``
      - Stale (PI 98 at FI 100), oversize (17 blocks on a 16-block ring) and
        disabled-queue doorbells cause no read and move DB_DROPPED. A full ring is
@@ -201,7 +207,8 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
    * - ``+test=registers``
      - Every register after reset, writes to read-only registers, unlisted and unaligned
        addresses, read-write registers, contexts after the sweep, context round trips
-       with the scheduled bit written as 1, other command values, QUEUE_STATUS and the
+       in every bank with the scheduled bit written as 1 and the reserved bits written
+       as ones and then as zeros, other command values, QUEUE_STATUS and the
        outstanding count with completions held, and each counter. Then a context write
        meets a doorbell to the same queue at 24 offsets, and the outcome is checked
        against the order that the read address shows.
@@ -218,10 +225,17 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
        different byte groups at different bit positions, so the eight pool macros
        cover all eight groups and the four ready lists all four. Macro 0 has a
        second fault at the same address in byte group 15, and macro 11 a second fault
-       that March C- reaches later, at a lower address. Every macro must fail with the
-       first failing address and lowest failing bit that March C- meets first. The
-       bench works these out from the ``+fault`` list and rejects a fault outside its
-       macro. Results survive a core reset and a register reset clears them. A
+       that March C- reaches later, at a lower address. Macros 5 and 6 have a second
+       stuck-at-1 fault at address 255, which the last read of a run meets. Every macro
+       must fail with the first failing address and lowest failing bit that March C-
+       meets first. The bench works these out from the ``+fault`` list and rejects a
+       fault outside its macro. Results survive a core reset and a register reset
+       clears them. Then 32 one-block WQEs pass one at a time through pool slots 0 to
+       31, which use only row 0 of each slot, with ones in the first beat of each block
+       and zeros in the second. A write and read of pool bank 0 at row 128 instead of
+       row 0 would meet the stuck-at-0 fault of macro 9 there. A second run must then
+       report the same results, although the comparators of macros 5 and 6 still hold
+       the mismatch of the first run's last read. A
        ``+fault`` list given to any other test adds the same check in an MBIST pass at
        the end of that test.
    * - ``+test=interleave``
@@ -238,7 +252,9 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
        decoder always restarts at the same beat, all beats but two are returned while
        ``seg_ready`` is low. From 0 to 11 cycles after it rises, the second beat of a
        later slot and then that of the one-block slot follow into the bank that is read
-       five times in a row, on both slot parities.
+       five times in a row, on both slot parities. Last, 16 control-only WQEs of one
+       block each are returned while ``seg_ready`` is low, and once it rises the bus
+       must carry one beat in every cycle until they have left.
 
 Figures
 -------
@@ -284,6 +300,13 @@ macro in one byte group only, and the fairness run checks ``u_ctx_ram3`` in a se
 one. Resets are released away from clock edges, so the synchronizers are not driven into
 metastability. A context command during an MBIST run is checked only for its
 acknowledge.
+
+A pool row address that is wrong in the same way at every write and read shows at the
+pins only where it meets a listed fault that opposes the data. The fault run finds bit
+7 of bank 0's row address inverted and bit 0 of bank 1's, and no other row bit. The row
+prefetch count shows only as one missing beat when the decoder restarts from a full
+prefetch on rows of one segment beat each, which the last part of the interleave test
+sees as 16 beats in 17 cycles.
 
 The hold that keeps the decoder off a slot while one of its pool writes still waits in
 a bank queue shows at the pins only in the second sweep of the interleave test, at one

@@ -144,6 +144,7 @@ module wqe_tb;
 
   // host memory and rings
   logic [511:0] host_memory[longint unsigned];
+  logic faulty_queue[QUEUES] = '{default: 1'b0};
   int ring_owner[longint unsigned];
   logic [55:0] queue_base[QUEUES];
   logic [3:0] queue_log[QUEUES];
@@ -420,6 +421,20 @@ module wqe_tb;
     end
     ring_owner[region] = queue;
     return 56'({region, 21'd0} >> 8);
+  endfunction
+
+  // place a ring across a 2 MB boundary, with the given number of blocks below it
+  // The region below ends in the given number of one bits, so that the carry into the region
+  // above runs through as many address bits.
+  function automatic logic [55:0] straddling_base(int queue, int ones, int blocks_below);
+    longint unsigned region;
+    do begin
+      region = ({$urandom(), $urandom()} >> 21) | ((64'd1 << ones) - 64'd1);
+    end while (region == 0 || region + 1 >= (64'd1 << 43) || ring_owner.exists(region) ||
+               ring_owner.exists(region + 1));
+    ring_owner[region] = queue;
+    ring_owner[region + 1] = queue;
+    return 56'((((region + 1) << 21) - 64'(64 * blocks_below)) >> 8);
   endfunction
 
   // core-side drivers
@@ -961,9 +976,14 @@ module wqe_tb;
 
   // bring a queue into use with an empty ring
   task automatic setup_queue(input int queue, input logic [3:0] log_size, input logic [15:0] index);
+    setup_queue_at(queue, log_size, index, new_base(queue));
+  endtask
+
+  task automatic setup_queue_at(input int queue, input logic [3:0] log_size, input logic [15:0] index,
+                                input logic [55:0] base);
     context_t value;
     value = '0;
-    queue_base[queue] = new_base(queue);
+    queue_base[queue] = base;
     queue_log[queue] = log_size;
     sw_pi[queue] = index;
     value.base = queue_base[queue];
@@ -1204,6 +1224,7 @@ module wqe_tb;
     logic [15:0] starts[4];
     logic [3:0] logs[4];
     logic [15:0] targets[4][$];
+    int ones[4];
 
     power_on();
     fabric_latency_min = 20;
@@ -1270,6 +1291,26 @@ module wqe_tb;
       bypass_pass(bank, 4'd10, 16'h0702, 1'b0);
       bypass_pass(bank, 4'd9, 16'hFF7E, 1'b1);
     end
+
+    // run traffic on rings that cross a 2 MB boundary of the host address
+    traffic_queues.delete();
+    ones = '{15, 20, 3, 0};
+    for (int bank = 0; bank < 4; bank++) begin
+      int queue;
+      logic [3:0] log_size;
+      queue = pick_queue(bank);
+      log_size = 4'(4 + bank % 2);
+      setup_queue_at(queue, log_size, 16'($urandom()),
+                     straddling_base(queue, ones[bank], int'(ring_blocks(log_size)) / 2));
+      traffic_queues.push_back(queue);
+      note($sformatf("queue %0d: ring of %0d blocks at %h, across a 2 MB boundary", queue, ring_blocks(log_size),
+                     {queue_base[queue], 8'h00}));
+    end
+    run_traffic(2000);
+    foreach (traffic_queues[index]) begin
+      note($sformatf("queue %0d at FI %h after %0d reads", traffic_queues[index],
+                     model.contexts[traffic_queues[index]].fi, model.reads_done[traffic_queues[index]]));
+    end
     finish_checks("wrap");
   endtask
 
@@ -1300,6 +1341,28 @@ module wqe_tb;
     ring_doorbell(queue);
     wait_doorbells(200);
     if (model.db_dropped_ambiguous != ambiguous) fail($sformatf("%s: a doorbell pair had no single outcome", what));
+  endtask
+
+  // ring two doorbells back to back from each phase of the frame and read the scheduled bit
+  // The queue waits in the ready FIFO for a tag throughout, so it stays scheduled also when the
+  // second doorbell takes the first one's result in the same frame.
+  task automatic scheduled_pairs(int queue, string what);
+    logic [31:0] value;
+    reg_write_word(REG_QUEUE_SELECT, 32'(queue));
+    for (int phase = 0; phase < 4; phase++) begin
+      while (cycle % 4 != phase) begin
+        core_cycles(1);
+      end
+      ring_doorbell(queue);
+      ring_doorbell(queue);
+      wait_doorbells(200);
+      core_cycles(12);
+      reg_read(REG_QUEUE_STATUS, value);
+      if (value !== 32'd3) begin
+        fail($sformatf("%s: QUEUE_STATUS %h after two doorbells from cycle %0d of 4, expected scheduled and busy",
+                       what, value, phase));
+      end
+    end
   endtask
 
   // free one tag at a time and ring the queue at each offset and frame phase from the release
@@ -1360,6 +1423,7 @@ module wqe_tb;
     ctx = model.view(10'(queue));
     ctx.fi = start;
     ctx.pi = start;
+    ctx.reserved = '1;
     ctx_write(queue, ctx);
     sw_pi[queue] = start;
     post_until(queue, start + (oversize ? 16'd264 : 16'd8), 0);
@@ -1368,6 +1432,7 @@ module wqe_tb;
     note($sformatf("%s: %0d reads held, PI %h", what, model.outstanding, model.pi_latest[queue]));
 
     doorbell_pairs(queue, what);
+    scheduled_pairs(queue, what);
     fetch_doorbell_sweep(queue, oversize, what);
 
     // drain and read the context back
@@ -1887,11 +1952,12 @@ module wqe_tb;
     end
     ctx_check(queue, ctx, "context after other commands");
 
-    // round-trip contexts with the scheduled bit written as 1
+    // round-trip a context in each bank with the scheduled bit written as 1, reserved bits as ones, then zeros
     for (int trial = 0; trial < 8; trial++) begin
       queue = $urandom_range(1023, 0);
+      queue = 4 * (queue / 4) + trial % 4;
       ctx = {$urandom(), $urandom(), $urandom(), $urandom()};
-      ctx.reserved = '0;
+      ctx.reserved = (trial < 4) ? '1 : '0;
       ctx.scheduled = 1'b1;
       ctx.enable = 1'b0;
       ctx_write(queue, ctx);
@@ -2193,6 +2259,9 @@ module wqe_tb;
                        fields[index + 2], fields[index + 3]));
         return;
       end
+      if (macro < 4) begin
+        faulty_queue[4 * fault_address[$] + macro] = 1'b1;
+      end
       note($sformatf("fault in macro %0d: address %0d bit %0d stuck at %0d", macro, fault_address[$],
                      fault_bit[$], fault_value[$]));
     end
@@ -2262,6 +2331,57 @@ module wqe_tb;
     end
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("mbist pins not cleared by the register reset");
     mbist_en = 1'b0;
+    wait_core_ready(1000);
+    check_sweep = 1'b1;
+    marked_slots();
+
+    // run again while each comparator still holds the mismatch of the first run's last read
+    mbist_en = 1'b1;
+    core_cycles(8);
+    run_mbist(cycles_taken);
+    check_mbist_results(fail_mask, fail_address, fail_bit, 1'b1, "after the second run");
+    mbist_en = 1'b0;
+  endtask
+
+  // send a one-block WQE through each of pool slots 0 to 31 after a core reset
+  // A one-block batch uses only row 0 of its slot in each bank. Beat 0 carries ones and beat 1
+  // zeros, so that a pool access at a wrong row meets a listed fault in the rows above.
+  task automatic marked_slots();
+    int queue;
+    logic [127:0] control;
+    logic [2047:0] data;
+    fabric_latency_min = 20;
+    fabric_latency_max = 60;
+    do begin
+      queue = pick_queue($urandom_range(3, 0));
+    end while (faulty_queue[queue]);
+    setup_queue(queue, 4'd6, 16'($urandom()));
+    control = '1;
+    control[12:8] = 5'd4;
+    control[17:16] = 2'd0;
+    control[23:20] = 4'd3;
+    control[31:24] = 8'd0;
+    data = '0;
+    data[255:0] = '1;
+    data[127:0] = control;
+    for (int slot = 0; slot < 32; slot++) begin
+      int unsigned reads_before;
+      int waited;
+      write_wqe(queue, data, 1);
+      reads_before = reads_total;
+      ring_doorbell(queue);
+      waited = 0;
+      while (reads_total == reads_before) begin
+        core_cycles(1);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("queue %0d: no read for slot %0d", queue, slot));
+          return;
+        end
+      end
+    end
+    wait_idle(5000, "marked slots");
+    note($sformatf("queue %0d: 32 one-block batches through slots 0 to 31", queue));
   endtask
 
   // run MBIST at the end of another test, whose faults lie where its traffic never reads
@@ -2438,7 +2558,45 @@ module wqe_tb;
     if (rate < 900) fail($sformatf("segment rate %0d per 1,000 cycles with interleaved completions, expected 900",
                                    rate));
     pool_bank_race();
+    row_stream();
     finish_checks("interleave");
+  endtask
+
+  // return slots of control-only WQEs while the bus stalls, then expect a beat in every cycle
+  // Each block ends one segment beat, so the decoder takes a prefetched row in every cycle,
+  // starting from a full row prefetch.
+  task automatic row_stream();
+    int queue;
+    int unsigned beats_start;
+    int span;
+    int waited;
+    queue = pick_queue(0);
+    setup_queue(queue, 4'd8, 16'($urandom()) & 16'hFFFC);
+    seg_ready_pct = 0;
+    for (int wqe = 0; wqe < 16; wqe++) begin
+      void'(post_wqes(queue, 1, 2));
+    end
+    ring_doorbell(queue);
+    waited = 0;
+    while (model.contexts[queue].fi != sw_pi[queue] || model.outstanding > 0 || fabric_reads.size() > 0) begin
+      core_cycles(1);
+      waited++;
+      if (waited > 2000) begin
+        fail("row stream: completions not taken while the bus stalls");
+        break;
+      end
+    end
+    core_cycles(16);
+    beats_start = seg_beats_total;
+    first_seg_cycle = -1;
+    seg_ready_pct = 100;
+    wait_idle(2000, "row stream");
+    span = int'(last_seg_cycle - first_seg_cycle) + 1;
+    note($sformatf("row stream: %0d segment beats in %0d cycles", seg_beats_total - beats_start, span));
+    if (span != int'(seg_beats_total - beats_start)) begin
+      fail($sformatf("row stream: %0d segment beats took %0d cycles, expected one a cycle",
+                     seg_beats_total - beats_start, span));
+    end
   endtask
 
   // run
