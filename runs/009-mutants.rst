@@ -91,3 +91,72 @@ collar, the reset values of two ready-list BIST compare stages, the failing-bit 
 ``u_pool_ram6``, the row prefetch room count, bit 14 of the issuer's incremented middle
 address bits, the scheduled bit of a bypass candidate in context bank 1, and reserved bit
 41 of that bank's result word, which the bench always writes as 0.
+
+Commit 34f879f answers these seven with better tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before (commit 91f5192)
+     - after (commit 34f879f)
+   * - default, all modules
+     - 30 of 30
+     - 30 of 30
+   * - default, control logic
+     - 20 of 20
+     - 20 of 20
+   * - ``--seed 2``, all modules
+     - 23 of 30
+     - 30 of 30
+   * - ``--seed 2``, control logic
+     - 19 of 20
+     - 20 of 20
+
+The pool address bit is caught by the fault run. After its register reset, 32 one-block
+WQEs pass through pool slots 0 to 31 with ones in the first beat of each block. With bit 7
+of bank 0's row address inverted at every access, slot 0's first beat is written and read
+at row 128 of macro 9, where the fault list puts a stuck-at-0 fault, and the control
+segment leaves with a cleared bit.
+
+The two ready-list compare stages matter only when a comparator still holds a mismatch as
+a run starts. List macros 5 and 6 now have a second stuck-at-1 fault at address 255, which
+the last read of March C- meets, and the fault run repeats the BIST run after its register
+reset. With either reset value changed, the second run takes the stale mismatch in its
+first element and reports address 255.
+
+The encoder mutant of ``u_pool_ram6`` holds bit 0 of byte group 5 at 1. The faults of pool
+macros 9 and 14 have swapped byte groups (bit 19 and bit 40), so the pool macros still
+cover all eight groups and macro 14 must report bit 40.
+
+With bit 0 of the row count held at 1, the row prefetch keeps one row fewer in flight.
+This shows only when the decoder restarts from a full prefetch on rows of one segment beat
+each. The interleave run now ends with 16 control-only WQEs returned while ``seg_ready``
+is low, which must then leave in 16 cycles. The mutant takes 17.
+
+Bit 14 of the issuer's incremented middle address is used only when a read address carries
+out of bit 20, which no ring in a 2 MB region of its own did. The wrap run now ends with
+four rings that cross a 2 MB boundary. The region below one of them ends in 15 one bits,
+and the mutant sends its reads to a region that no ring owns.
+
+The scheduled bit of bank 1's bypass candidate is caught by QUEUE_STATUS reads in the wrap
+run, after two doorbells of a waiting queue ring back to back from each of four successive
+cycles. When the second takes the first one's result, the mutant writes the scheduled bit
+as 0 while the queue is still in the ready FIFO.
+
+Reserved bit 41 of the result word is what a context read returns. The plan defines bits
+71:38 as reserved and written as read, which the bench takes to mean that the engine keeps
+them, so a read returns what was written. The register run now round-trips a context in
+every bank with the reserved bits as ones and then as zeros. The wrap run's test contexts
+have them set, so every read-modify-write and bypass must keep them.
+
+Coverage (commit 34f879f) stayed at 99.2% of lines and 98.5% of branches. The twelve runs
+take 7.8 s together, and the workload figures stayed at 971 segment beats and 500 context
+read-modify-writes per 1,000 cycles.
+
+A third draw (``--seed 3``, commit 34f879f) catches 24 of 30 and 18 of 20, below the bar
+for all modules. Its survivors are a read condition in the core register block, the room
+count of bank 1's doorbell queue, the epoch's record of a core reset, bit 2 of the slot
+metadata row address, the scheduled bit after a fetch in banks 1 and 3, the next-block
+match in bank 3 and a term of the doorbell window compare in bank 1. No proof was run, and
+they have no test yet.
