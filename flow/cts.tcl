@@ -192,6 +192,102 @@ dict for {inst buffer} $macro_buffers {
     $name [llength $times] $target $clock $predicted [$feed getName]]
 }
 estimate_parasitics -placement
+
+# registers on port paths, found as scripts/clock_report.tcl finds them
+set port_registers [dict create]
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  if {![$end is_path_delay] && [$end is_check]} {
+    dict set port_registers [get_full_name [get_cells -of_objects [$end pin]]] 1
+  }
+}
+set delayed {}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  if {[$end is_output_delay]} {
+    lappend delayed [$end pin]
+  }
+}
+foreach pin [get_fanin -to $delayed -flat -startpoints_only] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+
+# Port budgets count from the mean arrival, and the tree builder hangs a few flops on
+# upper tree nets, which clocked one output register 44 ps early after routing. Each
+# port register more than 20 ps from its clock's mean moves to the ungated leaf within
+# 50 um whose flops arrive nearest the mean, at most four to a leaf.
+set port_limit 20.0
+set port_aim 10.0
+set port_reach [expr {50 * $dbu}]
+foreach clock {clk_core clk_reg} {
+
+  # late arrival at every flop, and the mean of each ungated leaf net
+  set root [[$block findBTerm $clock] getNet]
+  set times {}
+  set flop_times [dict create]
+  set leaf_times [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    set time [get_property $pin arrival_max_rise]
+    if {[[$inst getMaster] isBlock] || $time eq ""} {
+      continue
+    }
+    lappend times $time
+    dict set flop_times [get_full_name $cell] [list $time $inst]
+    dict lappend leaf_times [[[$inst findITerm CLK] getNet] getName] $time
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  set port_leaves [dict create]
+  dict for {name values} $leaf_times {
+    set net [$block findNet $name]
+    if {[ungated $net $root]} {
+      lassign [[[driver $net] getInst] getLocation] leaf_x leaf_y
+      dict set port_leaves $name [list [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] $leaf_x $leaf_y 0]
+    }
+  }
+
+  # move the registers furthest out first
+  set outside {}
+  dict for {name figures} $flop_times {
+    lassign $figures time inst
+    if {[dict exists $port_registers $name] && abs($time - $mean) > $port_limit} {
+      lappend outside [list [expr {abs($time - $mean)}] $name $time $inst]
+    }
+  }
+  set moved 0
+  foreach register [lsort -real -decreasing -index 0 $outside] {
+    lassign $register distance name time inst
+    set pin [$inst findITerm CLK]
+    set old_net [$pin getNet]
+    if {![dict exists $port_leaves [$old_net getName]]} {
+      puts [format "cts: %s %+.1f ps from the mean, behind a clock gate, left" $name [expr {$time - $mean}]]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    dict for {leaf figures} $port_leaves {
+      lassign $figures leaf_time leaf_x leaf_y added
+      if {$added >= 4 || abs($leaf_x - $x) + abs($leaf_y - $y) > $port_reach} {
+        continue
+      }
+      if {$best eq "" || abs($leaf_time - $mean) < abs([lindex $best 1] - $mean)} {
+        set best [list $leaf $leaf_time]
+      }
+    }
+    if {$best eq "" || abs([lindex $best 1] - $mean) > $port_aim} {
+      puts [format "cts: %s %+.1f ps from the mean, no leaf within reach, left" $name [expr {$time - $mean}]]
+      continue
+    }
+    lassign $best leaf leaf_time
+    $pin disconnect
+    $pin connect [$block findNet $leaf]
+    dict set port_leaves $leaf [lreplace [dict get $port_leaves $leaf] 3 3 [expr {[lindex [dict get $port_leaves $leaf] 3] + 1}]]
+    incr moved
+    puts [format "cts: %s %+.1f ps from the mean, moved from %s to %s at %+.1f ps" \
+      $name [expr {$time - $mean}] [$old_net getName] $leaf [expr {$leaf_time - $mean}]]
+  }
+  puts [format "cts: %s mean %.1f ps, %d port registers moved" $clock $mean $moved]
+}
+estimate_parasitics -placement
 puts "cts: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

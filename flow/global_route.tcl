@@ -29,11 +29,20 @@ set_global_routing_layer_adjustment M4-M7 0.25
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/congestion.rpt -verbose
 
-# Repair again with the routes' parasitics, which take several ps of hold margin off
-# the placement estimate, then legalize and route the changed nets.
+# Repair slew and load with the test enables free. Every mode holds scan_en constant,
+# so its nets are repaired nowhere else, and after detailed routing the far end of one
+# branch reached a clock gate's SE pin at 370 ps against 320.
 set_dont_use $place_dont_use
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports mbist_en]
+estimate_parasitics -global_routing
+repair_design -slew_margin 15
+
+# Repair again with the routes' parasitics, then legalize and route the changed nets.
+# Extraction after detailed routing took 6.7 ps of hold slack off this estimate (+2.4
+# to -4.3 ps at FF), so hold is repaired with a margin of 12 ps.
 source flow/repair.tcl
-repair_modes route -global_routing 5
+repair_modes route -global_routing 12
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt

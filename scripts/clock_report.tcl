@@ -20,7 +20,9 @@ read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# Routed nets are extracted, placed ones estimated.
+# Routed nets take the SPEF that the stage wrote beside its database, placed ones the
+# estimate. Extracting again in this session gave clock arrivals about 110 ps below
+# those of the written SPEF, which the timing reports and sign-off read.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -29,8 +31,13 @@ foreach net [$block getNets] {
     break
   }
 }
+set spef [file rootname $design].spef
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  if {![file exists $spef]} {
+    puts "clocks: missing input $spef for the routed $design"
+    exit 1
+  }
+  read_spef $spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement
