@@ -1154,6 +1154,7 @@ module wqe_tb;
     int unsigned beats_start;
     int unsigned rmw_start;
     int bank_queues[$];
+    int mixed_queues[$];
     longint window_start;
     int window;
 
@@ -1175,29 +1176,38 @@ module wqe_tb;
     traffic_on = 1'b0;
     wait_idle(20000, "mixed traffic");
 
-    // keep a doorbell always waiting on bank 0
-    for (int index = 0; index < 4; index++) begin
-      int queue;
-      queue = pick_queue(0);
-      setup_queue(queue, 4'd10, 16'($urandom()));
-      bank_queues.push_back(queue);
-    end
-    foreach (traffic_queues[index]) begin
-      if (traffic_queues[index] % 4 == 0) bank_queues.push_back(traffic_queues[index]);
-    end
-    traffic_queues = bank_queues;
+    // keep a doorbell always waiting on each bank in turn
+    mixed_queues = traffic_queues;
     traffic_max_wqes = 1;
     traffic_backlog = 8;
     traffic_depth = 1024;
-    traffic_on = 1'b1;
-    core_cycles(300);
-    rmw_start = db_accepted_bank[0] + reads_bank[0];
-    window = 2000;
-    core_cycles(window);
-    figure("context_rmw_per_kcycle", (db_accepted_bank[0] + reads_bank[0] - rmw_start) * 1000 / window);
-    note($sformatf("bank 0: %0d doorbells and reads in %0d cycles on %0d queues",
-                   db_accepted_bank[0] + reads_bank[0] - rmw_start, window, bank_queues.size()));
-    traffic_on = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      int rate;
+      bank_queues.delete();
+      for (int index = 0; index < 4; index++) begin
+        int queue;
+        queue = pick_queue(bank);
+        setup_queue(queue, 4'd10, 16'($urandom()));
+        bank_queues.push_back(queue);
+      end
+      foreach (mixed_queues[index]) begin
+        if (mixed_queues[index] % 4 == bank) bank_queues.push_back(mixed_queues[index]);
+      end
+      traffic_queues = bank_queues;
+      traffic_on = 1'b1;
+      core_cycles(300);
+      rmw_start = db_accepted_bank[bank] + reads_bank[bank];
+      window = 2000;
+      core_cycles(window);
+      rate = (db_accepted_bank[bank] + reads_bank[bank] - rmw_start) * 1000 / window;
+      if (bank == 0) figure("context_rmw_per_kcycle", rate);
+      note($sformatf("bank %0d: %0d doorbells and reads in %0d cycles on %0d queues", bank,
+                     db_accepted_bank[bank] + reads_bank[bank] - rmw_start, window, bank_queues.size()));
+      if (rate < 490) fail($sformatf("bank %0d: %0d read-modify-writes per 1,000 cycles, expected 490 at least",
+                                     bank, rate));
+      traffic_on = 1'b0;
+      wait_idle(20000, $sformatf("doorbells on bank %0d", bank));
+    end
     finish_checks("workload");
   endtask
 
@@ -1368,7 +1378,9 @@ module wqe_tb;
   // free one tag at a time and ring the queue at each offset and frame phase from the release
   task automatic fetch_doorbell_sweep(int queue, logic oversize, string what);
     int unsigned ambiguous;
+    logic [31:0] value;
     ambiguous = model.db_dropped_ambiguous;
+    reg_write_word(REG_QUEUE_SELECT, 32'(queue));
     for (int offset = 0; offset < 16; offset++) begin
       for (int phase = 0; phase < 4; phase++) begin
         logic [15:0] pi;
@@ -1396,6 +1408,13 @@ module wqe_tb;
             fail($sformatf("%s: offset %0d: no read after the released completion", what, offset));
             return;
           end
+        end
+
+        // read the scheduled bit while the queue waits for a tag
+        reg_read(REG_QUEUE_STATUS, value);
+        if (value !== {30'd0, 1'b1, !model.idle(10'(queue))}) begin
+          fail($sformatf("%s: offset %0d, cycle %0d of 4: QUEUE_STATUS %h at FI %h, PI %h", what, offset, phase, value,
+                         model.contexts[queue].fi, model.pi_latest[queue]));
         end
       end
     end
@@ -1509,6 +1528,29 @@ module wqe_tb;
     ring_doorbell(queue_odd);
     wait_idle(5000, "log2 size 1");
     note($sformatf("queue %0d with log2 size 1 took %0d reads for 9 blocks", queue_odd, model.reads_done[queue_odd]));
+
+    // drop doorbells on the largest ring at each bit of the offset compare in every bank
+    // PI 3FFF at FI 4000 is stale with ones in every offset bit below the top one, and PI C000 at
+    // FI 0000 is one window ahead with the top offset bit above FI's.
+    for (int bank = 0; bank < 4; bank++) begin
+      int queue_wide;
+      reads_before = reads_total;
+      dropped_before = model.db_dropped;
+      queue_wide = pick_queue(bank);
+      setup_queue(queue_wide, 4'd15, 16'h4000);
+      ring_doorbell_pi(queue_wide, 16'h3FFF);
+      wait_doorbells(1000);
+      setup_queue(queue_wide, 4'd15, 16'h0000);
+      ring_doorbell_pi(queue_wide, 16'hC000);
+      wait_doorbells(1000);
+      core_cycles(200);
+      if (reads_total != reads_before) fail($sformatf("bank %0d: a dropped doorbell on the largest ring caused a read",
+                                                      bank));
+      if (model.db_dropped != dropped_before + 2) fail($sformatf("bank %0d: model counted %0d of 2 drops on the largest ring",
+                                                                 bank, model.db_dropped - dropped_before));
+      reg_check(REG_DB_DROPPED, 32'(model.db_dropped), 32'h0000_FFFF,
+                $sformatf("DB_DROPPED after bad doorbells on the largest ring in bank %0d", bank));
+    end
 
     // post bad formats, each followed by a good WQE in the same batch
     for (int rule = 0; rule < 6; rule++) begin
@@ -1674,7 +1716,7 @@ module wqe_tb;
                    model.expected.size()));
     reg_write_word(REG_QUEUE_SELECT, 32'h3FF);
     reg_write_word(REG_CTX_QUEUE, 32'h2AA);
-    core_reset(20);
+    core_reset(21);
     note("core reset released");
 
     // start a register transfer in the first cycle after the release
@@ -1854,6 +1896,10 @@ module wqe_tb;
             fail($sformatf("offset %0d: CTX_DATA %h after a core reset during a context read of %h", offset,
                            {words[3], words[2], words[1], words[0]}, old_context));
           end
+        end
+        // a register reset may have abandoned the command, and the next one must still complete
+        if (kind == 1) begin
+          ctx_check(probe, model.view(10'(probe)), $sformatf("offset %0d: context after the register reset", offset));
         end
         forget_rings();
         prove_ports($sformatf("offset %0d, %s reset", offset, kinds[kind]));
@@ -2345,7 +2391,9 @@ module wqe_tb;
 
   // send a one-block WQE through each of pool slots 0 to 31 after a core reset
   // A one-block batch uses only row 0 of its slot in each bank. Beat 0 carries ones and beat 1
-  // zeros, so that a pool access at a wrong row meets a listed fault in the rows above.
+  // zeros, so that a pool access at a wrong row meets a listed fault in the rows above. Odd slots
+  // end a segment at unit 1 and even slots do not, so that a metadata row swapped with the
+  // neighbouring slot's meets a listed fault in that bit.
   task automatic marked_slots();
     int queue;
     logic [127:0] control;
@@ -2367,6 +2415,10 @@ module wqe_tb;
     for (int slot = 0; slot < 32; slot++) begin
       int unsigned reads_before;
       int waited;
+
+      // give odd slots an address unit, so that their metadata rows differ from the even slots' ones
+      data[17:16] = 2'(slot % 2);
+      data[23:20] = 4'(3 - slot % 2);
       write_wqe(queue, data, 1);
       reads_before = reads_total;
       ring_doorbell(queue);
