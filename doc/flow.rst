@@ -113,15 +113,19 @@ Clock trees
    ``flow/cts.tcl`` takes the macros' clock pins off ``clk_core`` and builds both trees
    with ``BUFx4`` to ``BUFx12``, clock wires estimated as M5. Each macro then gets a
    ``BUFx12f`` of its own in the channel it faces, fed from the leaf net whose arrival
-   best matches the flops that write the macro. ``flow/repair.tcl`` repairs setup and
-   then hold in the functional, BIST and shift modes in turn, at SS and FF, with the
-   ``HB`` delay cells freed for hold.
+   best matches the flops that write the macro. A port register more than 20 ps from
+   its clock's mean arrival moves to the leaf within 50 um whose flops arrive nearest
+   the mean, because the port budgets count from that mean. ``flow/repair.tcl`` repairs
+   setup and then hold in the functional, BIST and shift modes in turn, at SS and FF,
+   with the ``HB`` delay cells freed for hold.
 
 Global routing
    ``flow/global_route.tcl`` routes on M2 to M7 (clocks M4 to M7) with capacity held
-   back on M2 (50%), M3 (35%) and M4 to M7 (25%), repairs every mode again at the
-   routes' parasitics, legalizes and reroutes the changed nets, and must end without
-   overflow.
+   back on M2 (50%), M3 (35%) and M4 to M7 (25%). It repairs slew and load once with
+   ``scan_en`` and ``mbist_en`` free, since every mode holds them constant, and then
+   every mode again at the routes' parasitics with a hold margin of 12 ps, because
+   extraction takes several ps of hold slack off this estimate. It legalizes and
+   reroutes the changed nets, and must end without overflow.
 
 Detailed routing
    ``flow/route.tcl`` routes from the global routes and must end without violations.

@@ -83,6 +83,34 @@ macros.
      - 0
      - not reached
      - 63.4%
+   * - 007, stacked macros one pitch apart
+     - detailed route, stopped in its second pass
+     - +7.9
+     - 0
+     - +4.0
+     - 0
+     - 18,401 after the first pass, 9,027 at 60% of the second
+     - 63.4%
+   * - 008, frozen outline
+     - final, full sign-off
+     - +36.1
+     - 0
+     - -4.3
+     - 0
+     - 0
+     - 52.9%
+   * - 010, change on the routed database
+     - detailed route, stopped in its first pass
+     - +36.1
+     - 0
+     - +2.1
+     - not taken
+     - 791,525 at 30% of the first pass
+     - not taken
+
+From run 008 on, timing is extracted after detailed routing, the worst of SS, TT and FF
+as sign-off measures it, and area is the clock-tree stage's utilization, at which the
+outline was frozen.
 
 Run 005 has no record of its own: it repeated run 004's fix and was stopped for memory,
 which led to ``MALLOC_ARENA_MAX=2`` on the routing stage.
@@ -91,3 +119,5 @@ Other records:
 
 * ``002-tags.rst`` sets ``TAGS`` to 24 from cell counts and the workload rate.
 * ``009-mutants.rst`` gives the mutant and coverage runs and the tests they led to.
+* ``signoff.csv`` holds the main figures of the last full sign-off run, which the
+  sign-off command's ``record`` check compares against.
