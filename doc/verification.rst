@@ -140,8 +140,9 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
      - Sixteen queues, four in each bank, random ring sizes and start indexes, mixed
        WQEs of all four segment types, host latency 176 to 208 cycles with interleaved
        completions. The segment rate is measured over 5,000 cycles after a warm-up of
-       1,500. Then eight queues of bank 0 get doorbells back to back, one WQE each, and
-       doorbells plus reads of bank 0 are counted over 2,000 cycles.
+       1,500. Then each bank in turn has eight queues with doorbells back to back, one WQE
+       each, and its doorbells plus reads are counted over 2,000 cycles. Every bank must
+       reach 490 per 1,000 cycles.
    * - ``+test=backpressure``
      - Eight queues in four phases, each with random ``rdreq_ready`` and ``seg_ready``
        levels of 20% to 80% drawn again in every cycle, random doorbell gaps and idle
@@ -160,7 +161,8 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
        rings 0 to 15 cycles later, from each of four successive cycles, 64 times. Below
        0x0800 it adds a batch, and FI reaches 0x0800 at the last fetch. Across the wrap
        it carries a PI one block beyond the ring as seen from the FI after the next
-       fetch, so it must be dropped. These cases put two doorbells, a fetch and then a
+       fetch, so it must be dropped. Once the released tag carries its read, QUEUE_STATUS
+       must read busy, and scheduled exactly when work is left. These cases put two doorbells, a fetch and then a
        doorbell, and a doorbell and then a fetch of one queue into one frame. Before the
        reads are released, two legal doorbells ring back to back from each of four
        successive cycles, and QUEUE_STATUS must read scheduled and busy after each pair.
@@ -172,7 +174,8 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
    * - ``+test=bad``
      - Stale (PI 98 at FI 100), oversize (17 blocks on a 16-block ring) and
        disabled-queue doorbells cause no read and move DB_DROPPED. A full ring is
-       accepted, and a log2 size of 1 acts as 15. Six bad formats (size 0, size above
+       accepted, and a log2 size of 1 acts as 15. In every bank, a ring of 32,768 blocks
+       drops PI 0x3FFF at FI 0x4000 and PI 0xC000 at FI 0x0000. Six bad formats (size 0, size above
        16, ``1 + A + G > S``, inline bytes without inline units, and inline byte counts
        below and above the range) are each followed by a good WQE in the same batch,
        and a WQE runs past the end of its batch. Stray beats with an unknown tag and a
@@ -187,7 +190,7 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
        bank 3, which the test never uses. An MBIST pass at the end must report that bit
        and pass every other macro.
    * - ``+test=reset_core``
-     - ``rst_core_n`` for 20 cycles with at least 8 reads outstanding and a doorbell
+     - ``rst_core_n`` for 21 cycles with at least 8 reads outstanding and a doorbell
        waiting. A STATUS read starts in the first ``clk_reg`` cycle after the release,
        the doorbell meets the first ``db_ready`` and is dropped, completions of the old
        epoch are taken and counted as stale and none reaches the segment bus. The core
@@ -202,7 +205,7 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
        both for 4 ``clk_reg`` cycles) from random traffic. Then each of the three starts
        in every ``clk_reg`` cycle of a context command across the clocks, at a core phase
        that moves with the cycle. A core reset must not lose the command and leaves
-       CTX_DATA at 0. After every reset a fresh queue carries traffic and ID and STATUS
+       CTX_DATA at 0, and after a register reset a context read must complete. After every reset a fresh queue carries traffic and ID and STATUS
        are read.
    * - ``+test=registers``
      - Every register after reset, writes to read-only registers, unlisted and unaligned
@@ -233,7 +236,10 @@ The sign-off configuration runs each entry below with ``+period_ns=1`` appended.
        clears them. Then 32 one-block WQEs pass one at a time through pool slots 0 to
        31, which use only row 0 of each slot, with ones in the first beat of each block
        and zeros in the second. A write and read of pool bank 0 at row 128 instead of
-       row 0 would meet the stuck-at-0 fault of macro 9 there. A second run must then
+       row 0 would meet the stuck-at-0 fault of macro 9 there. Odd slots carry an
+       address unit and even slots do not, so bit 1 of their metadata rows differs, and
+       the metadata macro has a second stuck-at-1 fault in bit 1 of row 4, which slot 1
+       uses. A second run must then
        report the same results, although the comparators of macros 5 and 6 still hold
        the mismatch of the first run's last read. A
        ``+fault`` list given to any other test adds the same check in an MBIST pass at
@@ -314,3 +320,12 @@ offset. The slot's last write must wait behind another write while one bank is r
 times in a row. The write ahead must come from an odd beat, because an even beat also
 writes slot metadata, which holds off the row prefetch and so delays the decoder as much
 as the write.
+
+Three mutants of the third draw (``--seed 3``) survive. A register reset clears the core's
+record of an abandoned context command only if it withdraws the command while the core
+waits for the bank, and the reset sweep of the minimum-reset test starts once per
+``clk_reg`` cycle and misses that window. The room count of a doorbell queue that ignores
+the take changes only the cycles of ``db_ready`` and not the rate, and the bench does
+not check ``db_ready`` cycle by cycle. The next-block match of a bypassed fetch decides
+only a last batch whose PI a doorbell moved to the next 256-byte block in the same frame,
+which the wrap test's sweeps, with work always left, never reach.

@@ -160,3 +160,80 @@ count of bank 1's doorbell queue, the epoch's record of a core reset, bit 2 of t
 metadata row address, the scheduled bit after a fetch in banks 1 and 3, the next-block
 match in bank 3 and a term of the doorbell window compare in bank 1. No proof was run, and
 they have no test yet.
+
+Commit 8bd0194 answers five of these with better tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before (commit 34f879f)
+     - after (commit 8bd0194)
+   * - default, all modules
+     - 30 of 30
+     - 30 of 30
+   * - default, control logic
+     - 20 of 20
+     - 20 of 20
+   * - ``--seed 2``, all modules
+     - 30 of 30
+     - 30 of 30
+   * - ``--seed 2``, control logic
+     - 20 of 20
+     - 20 of 20
+   * - ``--seed 3``, all modules
+     - 24 of 30
+     - 27 of 30
+   * - ``--seed 3``, control logic
+     - 18 of 20
+     - 20 of 20
+
+The epoch's record of a core reset, when inverted, flips the epoch in every cycle of the
+reset but the first, which matches one flip only when the resynchronized reset lasts an
+even number of cycles. The reset run now holds ``rst_core_n`` for 21 cycles instead of 20,
+and the mutant reads the wrong epoch in STATUS right after the release.
+
+Bit 2 of the slot metadata row address swaps the rows of neighbouring slots at every
+functional access, but not at BIST accesses. The fault run's 32 one-block WQEs now give
+odd slots an address unit, so that bit 1 (a segment ends at unit 1) is set in odd slots'
+rows and clear in even ones, and the metadata macro has a second stuck-at-1 fault in bit
+1 of row 4, which slot 1 uses. With the mutant, slot 0 is written to row 4 and its
+segment beats leave wrong. The existing fault in that macro lies in a spare bit and
+could not show the swap.
+
+The scheduled bit after a fetch in banks 1 and 3 is caught by a QUEUE_STATUS read after
+every released read in the wrap run's sweeps, which must show busy, and scheduled exactly
+when the model holds work for the queue. With the mutant, a fetch that leaves work writes
+the bit as 0, which shows whenever no later doorbell sets it again.
+
+The doorbell window term in bank 1 is caught by the bad run, which now rings PI 0x3FFF at
+FI 0x4000 and PI 0xC000 at FI 0x0000 on a ring of 32,768 blocks in every bank. The first
+has ones in every offset bit below the top differing one and the second differs in the top
+offset bit, so each term of the compare decides one of them. The mutant accepts the stale
+doorbell and reads.
+
+Three survivors remain, and none was proved equivalent:
+
+* The condition that clears ``dropped`` in the core register block. The flag is set only
+  when a register reset withdraws a context command while the core waits for the bank,
+  a window of a few core cycles. The reset run now reads a context after each register
+  reset in its sweep, which would hang with the flag stuck, but the sweep's ten reset
+  starts lie about 6 ns apart and none meets the window. Coverage confirms it, since the
+  lines that set the flag (``wqe_core_regs.sv`` lines 230 and 231) are never reached. A
+  sweep in core cycles would reach them.
+* The room count of bank 1's doorbell queue, with the take ignored. ``db_ready`` then
+  falls one entry earlier in cycles in which bank 1 takes a doorbell, but the queue still
+  holds a doorbell at every slot. The workload run now requires 490 read-modify-writes per
+  1,000 cycles in every bank, and bank 1 still reaches 500 with the mutant. Only the
+  cycles of ``db_ready`` differ, which the plan leaves open, so the bench does not check
+  them.
+* The next-block match of bank 3's bypass candidate. It decides only a last fetch that
+  takes a doorbell's result in the same frame, where the doorbell moved PI to the start
+  of the next 256-byte block. The mutant then keeps the queue scheduled, and the extra
+  pop clears the bit without a read, so only a QUEUE_STATUS read while the queue waits
+  for a tag shows it. The wrap run's sweeps always leave 8 to 10 blocks of work, so their
+  fetches are never last.
+
+Coverage (commit 8bd0194) stayed at 99.2% of lines and 98.5% of branches. The twelve runs
+take 7.7 s together, and the workload figures stayed at 971 segment beats and 500 context
+read-modify-writes per 1,000 cycles.
