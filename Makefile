@@ -133,7 +133,9 @@ $(FLOW)/final/wqe_engine.odb: $(FLOW)/final/inputs.sha
 	@echo "final: log in $(@D)/final.log"
 	@$(OPENROAD) flow/final.tcl 2>&1 | tee $(@D)/final.log | { grep -E "^(final|check|cells|utilization|time|Error)|ERROR" || true; }
 
+# A recipe of its own makes make look at the DEF's new date, so that the GDS follows it.
 $(FLOW)/final/wqe_engine.def $(FLOW)/final/wqe_engine.spef: $(FLOW)/final/wqe_engine.odb
+	@test -s $@
 
 # The platform's .lyt names its LEF relative to the DEF's folder, so the stream script
 # is given every LEF by its full path. The fakeram macros have no layout and stay

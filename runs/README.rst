@@ -107,6 +107,14 @@ macros.
      - not taken
      - 791,525 at 30% of the first pass
      - not taken
+   * - 011, repairs before detailed routing
+     - final, full sign-off (SIGNOFF OPEN)
+     - +33.1
+     - 0
+     - -1.7
+     - 0
+     - 0
+     - 52.9%
 
 From run 008 on, timing is extracted after detailed routing, the worst of SS, TT and FF
 as sign-off measures it, and area is the clock-tree stage's utilization, at which the
@@ -118,6 +126,7 @@ which led to ``MALLOC_ARENA_MAX=2`` on the routing stage.
 Other records:
 
 * ``002-tags.rst`` sets ``TAGS`` to 24 from cell counts and the workload rate.
+* ``011-signoff.rst`` gives the last full sign-off run and its one open item.
 * ``009-mutants.rst`` gives the mutant and coverage runs and the tests they led to.
 * ``signoff.csv`` holds the main figures of the last full sign-off run, which the
   sign-off command's ``record`` check compares against.
