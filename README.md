@@ -58,8 +58,9 @@ utilization) pass too, and each was seen to fail on a bad input
 clock slew check.
 
 Open: the block is **not signed off**. The full run (run 011) ended SIGNOFF FAIL on
-`slack` alone, and that item now stands in `signoff/pending`: one hold path misses by
-1.7 ps at FF in every mode (a scan connection into
+`slack` alone, and that item now stands in `signoff/pending`, under which
+`signoff run --only slack` reads OPEN: one hold path misses by 1.7 ps at FF in every
+mode (a scan connection into
 `u_back.u_intake.g_tag[12].blocks[0]`), listed in `signoff/pending`. A scripted
 change on the routed database, which should mend it, rerouted every net and was
 dropped (`runs/010-routed-eco.rst`), so the fix now waits for a change that keeps the
