@@ -128,15 +128,16 @@ route: $(FLOW)/route/wqe_engine.odb
 # Repair on the routed database at extracted parasitics, routing only the changed nets.
 # A clean database passes through unchanged. The wires of the repaired database are
 # compared net by net with the routed one.
-ECO_HOLD_MARGIN ?= 3
+ECO_HOLD_MARGIN ?= 6
+ECO_SETUP_FLOOR ?= 30
 $(FLOW)/eco/inputs.sha: $(FLOW)/route/wqe_engine.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl $(SETTINGS) $(SDC) FORCE
-	$(call stamp,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	$(call stamp,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR))
 
 $(FLOW)/eco/wqe_engine.odb: $(FLOW)/eco/inputs.sha
 	@echo "eco: log in $(@D)/eco.log"
 	@rm -f $(@D)/routed.def $(@D)/repaired.odb
 	@$(OPENROAD) flow/eco_extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
-	@ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log | { grep -E "^(eco|check|cells|time|Error)|ERROR|RSZ-00(32|46|62|64)" || true; }
+	@ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log | { grep -E "^(eco|check|cells|time|Error)|ERROR|RSZ-00(32|46|62|64)" || true; }
 	@if [ -f $(@D)/repaired.odb ]; then \
 	  LD_PRELOAD=libjemalloc.so.2 $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(@D)/eco_route.log | { grep -E "^(eco|check|cells|time|Error)|ERROR" || true; }; \
 	fi
@@ -207,9 +208,11 @@ worst: $(foreach mode,func mbist shift,$(WORST)/worst_$(mode)_SS.txt $(WORST)/wo
 
 # Every stage to GDS, then the full sign-off run and the project's own checks. Both
 # always run, and the target fails if either does.
+# SIGNOFF_FLAGS="--release" applies the release bars in the same run.
+SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
-	signoff run signoff/wqe_engine.toml --out build/signoff/full || status=1; \
+	signoff run signoff/wqe_engine.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
 

@@ -151,17 +151,27 @@ Repair after routing
    ``flow/eco_extract.tcl`` writes the routed DEF and extracts the routed database in
    a session of its own, because the extractor drops the router's patches from the
    wires it reads. ``flow/eco.tcl`` then times every mode at SS and FF with those
-   parasitics. Where nothing fails it writes the routed database back unchanged and
-   says so. A hold miss is mended first by swapping LVT cells on its path, from the
-   endpoint back, to their RVT twins, one at a time, keeping each swap only where it
-   raises the endpoint's hold slack and leaves setup met. The twins have the same
-   footprint and pins, so no wire changes. Only what the swaps leave goes on to delay
-   cells, setup and slew repair, legalization of the new cells alone and an
-   incremental global route, after which ``flow/eco_route.tcl`` routes the changed nets
-   in a session of its own (the detailed router stopped with signal 11 when it ran in
-   the timing session) and fills the rows again. ``ECO_HOLD_MARGIN`` (3 ps) is the
-   hold slack that each repair aims for. ``scripts/wire_changes.py`` compares the
-   routed DEF with the final one net by net (``build/flow/final/wires.txt``).
+   parasitics. Where nothing fails and every hold slack is at least
+   ``ECO_HOLD_MARGIN`` (6 ps), it writes the routed database back unchanged and says
+   so. Otherwise each endpoint below the margin is mended first by swapping LVT cells
+   on its path, from the endpoint back, to their RVT twins, one at a time, keeping
+   each swap only where it raises the endpoint's hold slack and leaves the worst setup
+   slack at least ``ECO_SETUP_FLOOR`` (30 ps), or where it was if less. The twins have
+   the same footprint and pins, so no wire changes. Only a failure that the swaps
+   leave (slack below zero) goes on to delay cells, setup and slew repair,
+   legalization of the new cells alone and an incremental global route, after which
+   ``flow/eco_route.tcl`` routes the changed nets in a session of its own (the
+   detailed router stopped with signal 11 when it ran in the timing session) and
+   fills the rows again; those delay cells also aim for ``ECO_HOLD_MARGIN``.
+   ``scripts/wire_changes.py`` compares the routed DEF with the final one net by net
+   (``build/flow/final/wires.txt``).
+
+   The margin of 6 ps is held inside the block because flat timing of an ASAP7 top
+   with both copies' netlists and parasitics has read hold inside a block 4 to 6 ps
+   worse than the block timed alone (``signoff help closing``, ASAP7 at 20,000 cells
+   and more). The swaps reach it without changing a wire; a margin that needed delay
+   cells would mean a detailed route, so the margin alone is never a reason to route
+   again.
 
 Final
    ``flow/final.tcl`` checks the repaired database once more and writes the final

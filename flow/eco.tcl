@@ -5,6 +5,8 @@ source flow/checks.tcl
 set build $::env(FLOW)/eco
 set routed $::env(FLOW)/route/wqe_engine.odb
 set hold_margin $::env(ECO_HOLD_MARGIN)
+# Swaps keep setup at least this far clear, or where it already was if less.
+set setup_floor $::env(ECO_SETUP_FLOOR)
 
 # read the routed database at the slow and fast corners
 source $platform/liberty_suppressions.tcl
@@ -61,6 +63,7 @@ proc failing {side} {
 # counted over both corners.
 proc time_modes {label} {
   set failures 0
+  set ::worst_hold 1e6
   foreach mode {func mbist shift} {
     load_mode $mode
     set setup [failing max]
@@ -71,19 +74,22 @@ proc time_modes {label} {
       $label $mode [sta::time_sta_ui [sta::worst_slack_cmd max]] $setup \
       [sta::time_sta_ui [sta::worst_slack_cmd min]] $hold $electrical]
     incr failures [expr {$setup + $hold + $electrical}]
+    set ::worst_hold [expr {min($::worst_hold, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
   }
   return $failures
 }
 set failures [time_modes before]
 
-# A clean database is written back unchanged, so that the stage repeats exactly.
-if {$failures == 0} {
-  puts "eco: nothing fails, the routed database is kept as it is"
+# A database that fails nothing and holds the margin is written back unchanged, so
+# that the stage repeats exactly.
+if {$failures == 0 && $::worst_hold >= $hold_margin} {
+  puts "eco: nothing fails and hold keeps the margin, the routed database is kept as it is"
   file copy -force $routed $build/wqe_engine.odb
   file copy -force $build/routed.spef $build/wqe_engine.spef
   exit 0
 }
-puts "eco: $failures failures to repair"
+puts [format "eco: %d failures to repair, worst hold %.1f ps against a margin of %.1f ps" \
+  $failures $::worst_hold $hold_margin]
 
 # hold slack of one endpoint in the loaded mode, in ps
 proc endpoint_hold {pin} {
@@ -140,7 +146,7 @@ foreach mode {func mbist shift} {
       replace_cell $cell ${base}_ASAP7_75t_R
       set after_hold [endpoint_hold $pin]
       set after_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      if {$after_hold <= $before_hold || ($after_setup < 0 && $after_setup < $before_setup)} {
+      if {$after_hold <= $before_hold || $after_setup < min($before_setup, $setup_floor)} {
         replace_cell $cell $master
         continue
       }
@@ -156,9 +162,10 @@ foreach mode {func mbist shift} {
 puts "eco: $swapped cells swapped to RVT"
 set failures [time_modes swapped]
 
-# Where swaps were enough, the database keeps every wire.
+# Where nothing fails after the swaps, the database keeps every wire. The margin is
+# a goal of the swaps only: delay cells, which mean routing again, are for failures.
 if {$failures == 0} {
-  puts "eco: nothing fails after the swaps, no wire changes"
+  puts [format "eco: nothing fails after the swaps, worst hold %.1f ps, no wire changes" $::worst_hold]
   write_db $build/wqe_engine.odb
   file copy -force $build/routed.spef $build/wqe_engine.spef
   exit 0
