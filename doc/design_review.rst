@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by readers who had no part in it,
 working concrete cases through it: ordinary operation, limits and mode changes, and
 budgets. Every fault below was shown with a failing case, and the specification in
 :doc:`plan` and :doc:`interface` carries its fix. Bench runs are those of
-:doc:`verification`. Flow runs are the CI floorplan check and the sign-off run.
+:doc:`verification`. Flow runs are the CI floorplan check and the release sign-off run 015
+(``runs/015-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -93,20 +94,22 @@ budgets. Every fault below was shown with a failing case, and the specification 
      - Channels of 12 um make the band 230.84 um, the least core width, which the outline
        at RTL freeze keeps.
      - CI floorplan check (macros inside the core, no overlap, channel widths, pin
-       sides), outline derivation in :doc:`plan`
+       sides), outline derivation in :doc:`plan`, sign-off ``macros`` and ``goals``
+       (die_area_um2 46,537), release run 015
    * - R9
      - Output budgets seemed to leave no room for clock insertion delay (420 ps from the
        clock pin to the ``seg_*`` pins against 300 to 360 ps of insertion).
      - not a fault
      - Port budgets count from the mean clock arrival at the registers, so insertion is
        not part of them. Port registers must be within 30 ps of that mean.
-     - sign-off clock check at every corner
+     - sign-off ``clocks`` (port registers within 27.8 ps of the mean at SS) and
+       ``slack`` at every corner, release run 015
    * - R10
      - Hold at the macro inputs at FF needs about 63 ps against 45 to 54 ps on the
        shortest paths, at about 1,350 pins.
      - minor
      - About 2,000 delay cells are allowed for in the area.
-     - sign-off hold at FF in every mode
+     - sign-off ``slack``, hold at FF in every mode (+6.9 ps), release run 015
    * - R11
      - The reset sweep in the four-cycle frame takes 512 cycles, not 256.
      - minor

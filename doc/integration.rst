@@ -110,7 +110,8 @@ above the core's edge, at a multiple of the 0.048 um M4 track pitch, and a stack
 stands one pitch above the one below it, so that the router reaches every macro pin.
 
 The table gives each macro's MBIST number m, its lower-left corner and its orientation
-in the final database of run 011 (commit 797e0f9). It is written by
+in the final database of the release run 015, equal to those of run 011 since the
+macros are fixed at the floorplan. It is written by
 ``scripts/macro_table.tcl``, which prints the same rows with the upper-right corners and
 the placement status, and with ``MACRO_RST`` set writes them as this table:
 
@@ -265,7 +266,8 @@ from the pin to the clock pins of the block's flip-flops and macros: the earlies
 mean (which the port budgets count from) and the latest, with extracted parasitics
 and the functional constraints. You balance the top's tree so that the fabric's port
 registers of a copy are clocked at that copy's mean arrival. The figures come from the
-final layout of run 014 (``build/flow/final/clocks_*.txt``, ``scripts/clock_report.tcl``).
+final layout of the release run 015 (``build/flow/final/clocks_*.txt``,
+``scripts/clock_report.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -375,10 +377,11 @@ Timing in all three modes
 
 The block is timed in its three modes at the SS, TT and FF corners with the parasitics
 extracted from the final layout and the constraints of ``constraints/``. The figures
-come from the flow's own reports on the final layout of run 014
+come from the flow's own reports on the final layout of the release run 015
 (``build/flow/final/timing_*.txt``, printed as tables by ``scripts/timing_tables.py``),
-which lie within 4 ps of the sign-off run's slack figures of the same run
-(``runs/014-signoff.rst``). The last column names the endpoints of the worst setup and
+which lie within 4.1 ps of the sign-off run's slack figures of the same run
+(``runs/015-release.rst``). Hold keeps at least 6 ps inside the block at every corner,
+for the loss that flat timing of the top can add. The last column names the endpoints of the worst setup and
 hold paths. Paths through the macros are estimates, since their timing views are
 typical only.
 
@@ -395,56 +398,56 @@ typical only.
      - SS
      - +40.5
      - 0.0
-     - +4.2
-     - setup ``u_front.u_bank2.bypass_pi[7]$_DFF_P_/D``, hold ``u_back.u_slots.g_slot[33].queue_number[8]$_DFF_P_/D``
+     - +13.7
+     - setup ``u_front.u_bank2.bypass_pi[7]$_DFF_P_/D``, hold ``u_back.u_slots.g_slot[32].queue_number[9]$_DFF_P_/D``
    * - func
      - TT
      - +148.9
      - 0.0
-     - +7.2
-     - setup ``seg_data[253]``, hold ``u_back.u_slots.g_slot[33].queue_number[8]$_DFF_P_/D``
+     - +11.5
+     - setup ``seg_data[253]``, hold ``u_back.u_intake.g_tag[12].blocks[0]$_DFF_P_/D``
    * - func
      - FF
      - +191.7
      - 0.0
-     - +1.7
-     - setup ``seg_data[253]``, hold ``u_back.u_intake.g_tag[12].blocks[0]$_DFF_P_/SI``
+     - +6.9
+     - setup ``seg_data[253]``, hold ``u_back.u_intake.g_tag[12].blocks[0]$_DFF_P_/D``
    * - mbist
      - SS
      - +40.5
      - 0.0
-     - +4.2
-     - setup ``u_front.u_bank2.bypass_pi[7]$_DFF_P_/D``, hold ``u_back.u_slots.g_slot[33].queue_number[8]$_DFF_P_/D``
+     - +13.7
+     - setup ``u_front.u_bank2.bypass_pi[7]$_DFF_P_/D``, hold ``u_back.u_slots.g_slot[32].queue_number[9]$_DFF_P_/D``
    * - mbist
      - TT
      - +148.9
      - 0.0
-     - +7.2
-     - setup ``seg_data[253]``, hold ``u_back.u_slots.g_slot[33].queue_number[8]$_DFF_P_/D``
+     - +11.5
+     - setup ``seg_data[253]``, hold ``u_back.u_intake.g_tag[12].blocks[0]$_DFF_P_/D``
    * - mbist
      - FF
      - +191.7
      - 0.0
-     - +1.7
-     - setup ``seg_data[253]``, hold ``u_back.u_intake.g_tag[12].blocks[0]$_DFF_P_/SI``
+     - +6.9
+     - setup ``seg_data[253]``, hold ``u_back.u_intake.g_tag[12].blocks[0]$_DFF_P_/D``
    * - shift
      - SS
      - +912.5
      - 0.0
-     - +4.2
-     - setup ``u_control.u_mbist_sync.first$_SDFF_PN0_/D``, hold ``u_back.u_slots.g_slot[33].queue_number[8]$_DFF_P_/D``
+     - +13.7
+     - setup ``u_control.u_mbist_sync.first$_SDFF_PN0_/D``, hold ``u_back.u_slots.g_slot[32].queue_number[9]$_DFF_P_/D``
    * - shift
      - TT
      - +939.4
      - 0.0
-     - +7.2
-     - setup ``u_control.u_mbist_sync.first$_SDFF_PN0_/D``, hold ``u_back.u_slots.g_slot[33].queue_number[8]$_DFF_P_/D``
+     - +11.5
+     - setup ``u_control.u_mbist_sync.first$_SDFF_PN0_/D``, hold ``u_back.u_intake.g_tag[12].blocks[0]$_DFF_P_/D``
    * - shift
      - FF
      - +953.1
      - 0.0
-     - +1.7
-     - setup ``u_control.u_mbist_sync.first$_SDFF_PN0_/D``, hold ``u_back.u_intake.g_tag[12].blocks[0]$_DFF_P_/SI``
+     - +6.9
+     - setup ``u_control.u_mbist_sync.first$_SDFF_PN0_/D``, hold ``u_back.u_intake.g_tag[12].blocks[0]$_DFF_P_/D``
 
 Two copies
 ----------
@@ -635,8 +638,8 @@ periods, both crossings take the same time and the two pins rise exactly 2,565 c
 cycles apart. The late sample of ``reg_ack`` lets four core edges pass before the count
 starts, which leaves 2,561.
 
-The sign-off of run 011 (commit 797e0f9) measured the count on the RTL and on both
-netlists.
+The release sign-off run 015 measured the count on the RTL and on both netlists, as
+the sign-off of run 011 had before it.
 
 .. list-table::
    :header-rows: 1

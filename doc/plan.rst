@@ -672,9 +672,9 @@ On the final layout of run 011 the flip-flops' clock pins saw at most 55 ps at S
 28 buffer inputs at the far ends of the port net and of three long trunk nets reached
 up to 102 ps. The clock-tree stage now drives the ``clk_core`` port wire through a chain
 of buffers and splits every tree net with eight buffer loads or more over 60 um. On the
-final layout of run 014 the worst clock pin is 70.0 ps at SS (a leaf buffer's input),
-66.9 ps at TT and 67.0 ps at FF in every mode, with flip-flop clock pins at 52.9 ps
-at worst (``make check-clock-slew``).
+final layout of run 014, and again on that of the release run 015, the worst clock pin
+is 70.0 ps at SS (a leaf buffer's input), 66.9 ps at TT and 67.0 ps at FF in every
+mode, with flip-flop clock pins at 52.9 ps at worst (``make check-clock-slew``).
 
 Port timing
 -----------

@@ -123,6 +123,14 @@ macros.
      - 0
      - 0
      - 52.8%
+   * - 015, release 1.0 (6 ps hold margin)
+     - final, signed off with the release bars
+     - +40.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 52.8%
 
 From run 008 on, timing is extracted after detailed routing, the worst of SS, TT and FF
 as sign-off measures it, and area is the clock-tree stage's utilization, at which the
@@ -137,9 +145,14 @@ Other records:
 * ``011-signoff.rst`` gives the full sign-off run of the frozen outline and its one open item.
 * ``013-post-route-repair.rst`` builds the post-route repair stage on run 011's routed database.
 * ``014-signoff.rst`` gives the signed-off run: verdict, timing, clock transition and the worst paths.
+* ``015-release.rst`` gives the release run of 1.0 from a clean clone: how it was run,
+  its verdict with the release bars, stage times, what differs from run 014 and the
+  repeatability of the flow.
 * ``009-mutants.rst`` gives the mutant and coverage runs and the tests they led to.
 * ``012-hold-correlation.rst`` measures the hold slack that extraction takes off the
   global-route estimate on run 011's databases, from which the 16 ps hold margin of
   the global-route stage is chosen (``doc/flow.rst``).
-* ``signoff.csv`` holds the main figures of the last full sign-off run, which the
-  sign-off command's ``record`` check compares against.
+* ``signoff.csv`` holds the main figures that the sign-off command's ``record`` check
+  compares against: those of run 014, with the slack figures renewed on run 015's build
+  by ``signoff run --only slack --record``. Every other figure of run 015 equals run
+  014's, apart from the simulator's run time.

@@ -9,7 +9,7 @@ wqe_engine,core_area_um2,46153
 wqe_engine,die_area_um2,46537
 wqe_engine,excepted_endpoints,1382
 wqe_engine,exceptions,11
-wqe_engine,hold_slack_ns,0.001738
+wqe_engine,hold_slack_ns,0.006907
 wqe_engine,max_delays_ns,1
 wqe_engine,period_ns,1
 wqe_engine,power_mw,105.858
