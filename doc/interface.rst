@@ -298,7 +298,8 @@ Registers
 
 Every register is 32 bits wide at a word-aligned byte address. A read of an unlisted or
 unaligned address returns 0 and a write there is ignored, and both are acknowledged. A
-write to a read-only register is ignored. Bits not listed read as 0.
+write to the four counters clears them. A write to any other read-only register is
+ignored. Bits not listed read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +313,7 @@ write to a read-only register is ignored. Bits not listed read as 0.
      - ID
      - R
      - 
-     - 0x5751_0001
+     - 0x5751_0002: bits 31:16 block code 0x5751, bits 15:0 revision 2
    * - 0x004
      - STATUS
      - R
@@ -320,23 +321,23 @@ write to a read-only register is ignored. Bits not listed read as 0.
      - bit 0 core ready, bit 1 epoch, bits 13:8 outstanding reads
    * - 0x008
      - DB_DROPPED
-     - R
-     - core reset
+     - R, write clears
+     - core reset, write
      - dropped doorbells, 16-bit saturating
    * - 0x00C
      - WQE_BAD
-     - R
-     - core reset
+     - R, write clears
+     - core reset, write
      - dropped WQEs, 16-bit saturating
    * - 0x010
      - CPL_STALE
-     - R
-     - core reset
+     - R, write clears
+     - core reset, write
      - stale-epoch completion beats, 16-bit saturating
    * - 0x014
      - CPL_UNEXPECTED
-     - R
-     - core reset
+     - R, write clears
+     - core reset, write
      - unexpected completion beats, 16-bit saturating
    * - 0x020
      - CTX_QUEUE
@@ -393,11 +394,30 @@ STATUS
    read tags carry. Outstanding reads counts the tags in use, including those of fetches
    popped and not yet issued, 0 to ``TAGS``.
 
+ID
+   The upper half is the block code and the lower half the revision, which software
+   can use to tell the blocks apart. Revision 1 (ID 0x5751_0001) has counters that only
+   a core reset clears. Revision 2 (ID 0x5751_0002) clears a counter on a write.
+
 Counters
    DB_DROPPED counts doorbells dropped by the check in :doc:`plan`. WQE_BAD counts
    dropped WQEs, once each. CPL_STALE counts beats whose epoch is not the live one.
    CPL_UNEXPECTED counts live-epoch beats for a tag that is not outstanding and beats
    with ``cpl_last`` on the wrong beat. Each stops at 0xFFFF.
+
+   A write to a counter sets it to 0, whatever the data. The clear is made in the core
+   cycle in which the core performs the write, and ``reg_ack`` follows it, so a read
+   issued after ``reg_ack`` returns 0 unless an event has been counted since. No event
+   is lost. The events of the clear's own cycle are counted after it, so a single event
+   in that cycle leaves the counter at 1 (DB_DROPPED can take up to four in one cycle,
+   one for each context bank). A saturated counter clears in the same way and counts
+   again from 0. A core reset still clears all four.
+
+   The core performs a counter read and a counter write at the same point of a
+   transfer, so two transfers started alike are performed in the same core cycle. A read
+   returns the count as it stands in that cycle, which is exactly what a clear in its
+   place would have discarded. You can therefore read a counter and then clear it, and
+   lose only the events counted between the two transfers.
 
 CTX_COMMAND
    A write of 1 reads the context of queue CTX_QUEUE into CTX_DATA0 to CTX_DATA3, and a
@@ -459,6 +479,17 @@ Where requests meet
      - Acknowledged, but the collar holds the macro, so a write is lost and a read
        returns a meaningless word. Outside a run, ``mbist_en`` does not affect context
        commands.
+   * - counter clear and an event of that counter in the same core cycle
+     - The clear is made and the event is counted after it: the counter reads 1 (for
+       DB_DROPPED, the number of doorbells dropped in that cycle).
+   * - counter clear and a core reset
+     - The counter reads 0 once the core is ready again, plus any stale completion
+       beats counted during the sweep. A clear that the core performs again after its
+       reset and sweep (the next row) also discards those beats.
+   * - register reset during a clearing write
+     - The transfer is abandoned without ``reg_ack``, and the core clears the counter
+       once or not at all. No other counter changes. After the reset a read returns
+       either 0 or the count before the write, plus the events counted since.
    * - core reset during a register transfer
      - If the acknowledge has not yet reached the register side, the access is performed
        again after the core's reset and sweep, and ``reg_ack`` follows that access. If
