@@ -190,6 +190,20 @@ $(FLOW)/$(1)/clocks_%.txt: $(FLOW)/$(1)/wqe_engine.odb scripts/clock_report.tcl 
 	  | tee $(FLOW)/$(1)/clocks_$$*.log | grep -E "^(clocks|time|Error)|ERROR" | tee -a $(FLOW)/$(1)/$(1).log > $$@.new
 	@mv $$@.new $$@
 endef
+# the same for a stage in another build folder, such as an ECO's
+STAGE_REPORTS_IN = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/$(2)/timing_$(mode)_$(corner).txt)) $(foreach corner,$(CORNERS),$(1)/$(2)/clocks_$(corner).txt)
+define stage_reports_in
+$(1)/$(2)/timing_%.txt: $(1)/$(2)/wqe_engine.odb scripts/timing_report.tcl $(SETTINGS) $(SDC)
+	@FLOW=$(1) STAGE=$(2) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) $(REPORT_OPENROAD) scripts/timing_report.tcl 2>&1 \
+	  | tee $(1)/$(2)/timing_$$*.log | grep -E "^(timing|time|Error)|ERROR" | tee -a $(1)/$(2)/$(2).log
+	@test -s $$@
+
+$(1)/$(2)/clocks_%.txt: $(1)/$(2)/wqe_engine.odb scripts/clock_report.tcl $(SETTINGS) $(SDC)
+	@CLOCK_DB=$(1)/$(2)/wqe_engine.odb CORNER=$$* $(REPORT_OPENROAD) scripts/clock_report.tcl 2>&1 \
+	  | tee $(1)/$(2)/clocks_$$*.log | grep -E "^(clocks|time|Error)|ERROR" | tee -a $(1)/$(2)/$(2).log > $$@.new
+	@mv $$@.new $$@
+endef
+
 $(eval $(call stage_reports,cts))
 $(eval $(call stage_reports,eco))
 $(eval $(call stage_reports,final))
@@ -210,10 +224,14 @@ worst: $(foreach mode,func mbist shift,$(WORST)/worst_$(mode)_SS.txt $(WORST)/wo
 # always run, and the target fails if either does.
 # SIGNOFF_FLAGS="--release" applies the release bars in the same run.
 SIGNOFF_FLAGS ?=
-signoff: final views
+# Release 1.0 first, then ECO 1 on its final database, each with its own sign-off
+# configuration and the project's own checks.
+signoff: final views eco1 eco1-views
 	@status=0; \
 	signoff run signoff/wqe_engine.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
+	signoff run signoff/wqe_engine_eco1.toml --out build/signoff/eco1 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-own-eco1 || status=1; \
 	exit $$status
 
 # floorplan and scan targets on the placed database
@@ -237,6 +255,8 @@ ci-flow: synth floorplan scan place check-floorplan test-check-floorplan test-fl
 
 ci:
 	signoff run signoff/wqe_engine.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco1-src
+	signoff run signoff/wqe_engine_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1
 	$(MAKE) ci-flow
 
 # regenerate the pin order from the RTL ports
@@ -319,3 +339,112 @@ picture:
 	@test -f $(PICTURE_DB) || { echo "picture: $(PICTURE_DB) is missing"; exit 1; }
 	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(FLOW)/picture_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
 	klayout -zz -rd boxes=$(FLOW)/picture_boxes.txt -rd out_file=doc/layout.png -r scripts/layout_picture.py
+
+# ECO 1 on release 1.0: the patched copy of the RTL and bench
+ECO1 ?= build/eco1
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+export ECO1
+
+$(ECO1)/src/inputs.sha: $(RTL) $(wildcard tb/*.sv) $(ECO1_PATCHES) FORCE
+	$(call stamp)
+
+$(ECO1)/src/applied: $(ECO1)/src/inputs.sha
+	@rm -rf $(ECO1)/src/rtl $(ECO1)/src/tb
+	@cp -r rtl tb $(ECO1)/src/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "eco1: applying $$patch"; \
+	  patch -d $(ECO1)/src -p1 --no-backup-if-mismatch -s -i $(CURDIR)/$$patch || exit 1; \
+	done
+	@touch $@
+
+.PHONY: eco1-src eco1 eco1-final eco1-views
+eco1-src: $(ECO1)/src/applied
+
+# resynthesis of the patched copy with the release's script and settings
+$(ECO1)/synth/inputs.sha: $(ECO1)/src/applied flow/synth.tcl flow/settings.tcl FORCE
+	@mkdir -p $(@D)
+	@{ cd $(ECO1)/src && sha256sum rtl/*.sv; cd $(CURDIR) && sha256sum flow/synth.tcl flow/settings.tcl; echo "TAGS=$(TAGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+
+$(ECO1)/synth/wqe_engine.v: $(ECO1)/synth/inputs.sha
+	@echo "eco1: synthesis of the patched copy, log in $(@D)/synth.log"
+	@FLOW=$(ECO1) RTL="$(ECO1)/src/rtl/wqe_pkg.sv $$(ls $(ECO1)/src/rtl/*.sv | grep -v /wqe_pkg.sv | sort | tr '\n' ' ')" \
+	  /usr/bin/time -f "time: %e s, peak %M kB" yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "Chip area|cells$$" $(@D)/cells.txt; tail -1 $(@D)/synth.log
+
+# the changed registers' cones, proved against the release netlist and written as edits
+ECO1_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz)
+$(ECO1)/cones/inputs.sha: $(ECO1)/synth/wqe_engine.v $(FLOW)/synth/wqe_engine.v $(FLOW)/final/wqe_engine.odb flow/eco1_cones.py FORCE
+	$(call stamp)
+
+$(ECO1)/cones/cones.tcl: $(ECO1)/cones/inputs.sha
+	@echo "eco1: cones, log in $(@D)/cones.log"
+	@ECO_RELEASE_NETLIST=$(FLOW)/synth/wqe_engine.v ECO_NETLIST=$(ECO1)/synth/wqe_engine.v ECO_RELEASE_DB=$(FLOW)/final/wqe_engine.odb \
+	  ECO_BUILD=$(@D) ECO_LIBERTY="$(ECO1_LIBERTY)" /usr/bin/time -f "time: %e s, peak %M kB" \
+	  openroad -python -no_splash -exit flow/eco1_cones.py 2>&1 | tee $(@D)/cones.log | { grep -E "^eco1: [^c]|^eco1: cells|time:" || true; }
+	@test -s $@
+
+# new cells in free sites with every start cell locked, incremental global route, and
+# detailed routing of the changed nets in a session of its own
+$(ECO1)/route/inputs.sha: $(ECO1)/cones/cones.tcl $(FLOW)/final/wqe_engine.odb flow/eco1_place.tcl flow/eco1_route.tcl $(SETTINGS) FORCE
+	$(call stamp)
+
+$(ECO1)/route/wqe_engine.odb: $(ECO1)/route/inputs.sha
+	@echo "eco1: placement and global route, log in $(@D)/place.log"
+	@ECO1_RELEASE_DB=$(FLOW)/final/wqe_engine.odb $(OPENROAD) flow/eco1_place.tcl 2>&1 | tee $(@D)/place.log | { grep -E "^(eco1|check|time|Error)|ERROR" || true; }
+	@echo "eco1: detailed route, log in $(@D)/route.log"
+	@LD_PRELOAD=libjemalloc.so.2 $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(@D)/route.log | { grep -E "^(eco1|check|cells|time|Error)|ERROR|DRT-0199" || true; }
+
+# the post-route repair and the final stage of the release flow, on the ECO database
+$(ECO1)/eco/inputs.sha: $(ECO1)/route/wqe_engine.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl $(SETTINGS) $(SDC) FORCE
+	$(call stamp,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR))
+
+$(ECO1)/eco/wqe_engine.odb: $(ECO1)/eco/inputs.sha
+	@echo "eco1: extraction and post-route repair, log in $(@D)/eco.log"
+	@rm -f $(@D)/routed.def $(@D)/repaired.odb
+	@FLOW=$(ECO1) $(OPENROAD) flow/eco_extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	@FLOW=$(ECO1) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log | { grep -E "^(eco|check|cells|time|Error)|ERROR|RSZ-00(32|46|62|64)" || true; }
+	@if [ -f $(@D)/repaired.odb ]; then \
+	  FLOW=$(ECO1) LD_PRELOAD=libjemalloc.so.2 $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(@D)/eco_route.log | { grep -E "^(eco|check|cells|time|Error)|ERROR" || true; }; \
+	fi
+
+$(ECO1)/final/inputs.sha: $(ECO1)/eco/wqe_engine.odb flow/final.tcl $(SETTINGS) FORCE
+	$(call stamp)
+
+$(ECO1)/final/wqe_engine.odb: $(ECO1)/final/inputs.sha
+	@echo "eco1: final, log in $(@D)/final.log"
+	@FLOW=$(ECO1) $(OPENROAD) flow/final.tcl 2>&1 | tee $(@D)/final.log | { grep -E "^(final|check|cells|utilization|time|Error)|ERROR" || true; }
+
+$(ECO1)/final/wqe_engine.def $(ECO1)/final/wqe_engine.spef: $(ECO1)/final/wqe_engine.odb
+	@test -s $@
+
+$(ECO1)/final/wqe_engine.gds: $(ECO1)/final/wqe_engine.def scripts/stream_gds.py
+	@echo "eco1: gds, log in $(@D)/gds.log"
+	@/usr/bin/time -f "time: %e s, peak %M kB" klayout -zz -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	  -rd gds_files="$(CELL_GDS)" -rd in_def=$< -rd design_name=wqe_engine -rd black_boxes="fakeram.*" \
+	  -rd out_file=$@ -r scripts/stream_gds.py 2>&1 | tee $(@D)/gds.log | { grep -E "^(gds|time)|ERROR" || true; }
+	@test -s $@
+
+# wires that the ECO changed, net by net, against release 1.0's final DEF
+$(ECO1)/final/wires.txt: $(ECO1)/final/wqe_engine.def $(FLOW)/final/wqe_engine.def scripts/wire_changes.py
+	@python3 scripts/wire_changes.py $(FLOW)/final/wqe_engine.def $< > $@.new
+	@mv $@.new $@
+	@grep -E "^wires: [0-9]" $@
+
+$(eval $(call stage_reports_in,$(ECO1),eco))
+$(eval $(call stage_reports_in,$(ECO1),final))
+
+eco1: $(ECO1)/final/wqe_engine.gds $(ECO1)/final/wires.txt $(call STAGE_REPORTS_IN,$(ECO1),final)
+
+# the project's own checks on the ECO's layout, netlist and RTL
+ECO1_RTL = $(ECO1)/src/rtl/wqe_pkg.sv $(filter-out $(ECO1)/src/rtl/wqe_pkg.sv,$(sort $(wildcard $(ECO1)/src/rtl/*.sv)))
+.PHONY: check-own-eco1
+check-own-eco1: $(ECO1)/src/applied
+	@$(MAKE) --no-print-directory check-own CHECKS=$(ECO1)/checks CHECK_DB=$(ECO1)/final/wqe_engine.odb \
+	  CHECK_NETLIST=$(ECO1)/synth/wqe_engine.v RTL="$(ECO1_RTL)"
+
+# the ECO's hand-off views, written as the release's are
+eco1-views: $(ECO1)/final/wqe_engine.gds
+	@$(MAKE) --no-print-directory views FLOW=$(ECO1) VIEWS=$(ECO1)/views VIEWS_DB=$(ECO1)/final/wqe_engine.odb VIEWS_GDS=$(ECO1)/final/wqe_engine.gds
+	@if cmp -s $(ECO1)/views/wqe_engine.lef views/wqe_engine.lef; then echo "eco1: LEF equal to release 1.0's views/wqe_engine.lef"; \
+	else diff $(ECO1)/views/wqe_engine.lef views/wqe_engine.lef | head -20; echo "eco1: LEF differs from release 1.0's"; exit 1; fi

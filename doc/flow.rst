@@ -182,6 +182,75 @@ The timing reports after the tree and at the end come from
 ``scripts/timing_report.tcl``, one OpenROAD session for each mode and corner, and the
 clock arrivals from ``scripts/clock_report.tcl``.
 
+ECO 1
+-----
+
+ECO 1 (clearing counters, ID revision 2) is a scripted stage on release 1.0's final
+database, ``build/flow/final/wqe_engine.odb``, which ``make final`` still builds from the
+frozen RTL. Every existing cell keeps its place. Release 1.0 has no spare cells, so the
+ECO adds new cells in free sites and changes every layer it needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make eco1-src``
+     - ``build/eco1/src/``: copies of ``rtl/`` and ``tb/`` with each
+       ``eco/eco1/*.patch`` applied
+   * - ``make eco1``
+     - ``build/eco1/``: synthesis of the patched copy, the cone copy, placement and
+       routing of the new cells, the post-route repair, the final database, DEF, SPEF,
+       GDS and timing reports
+   * - ``make eco1-views``
+     - the ECO's hand-off views in ``build/eco1/views``, and a comparison of its LEF
+       with ``views/wqe_engine.lef``
+   * - ``make check-own-eco1``
+     - the project's own checks on the ECO's layout, netlist and RTL
+
+The stage runs in these steps, each with its log in its own folder:
+
+#. ``flow/synth.tcl`` synthesizes the patched copy with the release's script and
+   settings (``build/eco1/synth/``). This netlist is the ECO's ``files.synth``.
+#. ``flow/eco1_cones.py`` compares the two netlists endpoint by endpoint (every
+   register input, macro input and output port), with registers, macros and ports as
+   the cut points. Registers are matched by name, and the 14 that synthesis left
+   unnamed by the registers, macros and ports in their fan-in and fan-out. Endpoints
+   whose gates differ are proved equal or not by Yosys (``equiv_make`` and
+   ``equiv_simple`` on the two cones). Synthesis restructures a third of the design
+   between the two runs, so the proof, not the structure, decides which registers
+   changed. For each changed register the script copies the new netlist's fan-in cone
+   into the database, stopping at any net of the release netlist that computes the
+   same logic and still has its driver in the database, reconnects the register's D
+   pin, and sweeps the gates that no longer drive anything. It writes every edit as a
+   Tcl command (``build/eco1/cones/cones.tcl``) and the lists of added and removed cells
+   and changed nets (``cones.json``).
+#. ``flow/eco1_place.tcl`` reads release 1.0's final database, takes the fill out,
+   routes every net globally so that the incremental router sees the usage of the
+   others, starts the incremental global route, replays the edits, places the new
+   cells in free sites with every start cell locked and one site of padding beside each
+   new cell, drops the wires of every changed net and ends the incremental route.
+   It then runs the detailed router's checker over the die and lists the nets under
+   its marks.
+#. ``flow/eco1_route.tcl`` drops the wires of those nets as well and runs the detailed
+   router in a session of its own, then fills the rows and connects the supplies. The
+   router's checker marks read-back wires of release 1.0 (758 marks on 274 nets, where
+   its last pass in the release run found none), and it rips those nets up wherever it
+   meets them. A routed net that it rips up has no pin access points, and the router
+   then stops with DRT-1231, so those nets are routed afresh with the patch. If it still
+   stops with DRT-1231, the Makefile adds the net of the named pin to
+   ``access_pins.txt`` and runs the step again, three times at most.
+#. The release flow's post-route repair (extraction in a session of its own, timing of
+   every mode, swaps for hold below ``ECO_HOLD_MARGIN``, repair only where something
+   fails) and final stage run on the ECO's database with ``FLOW=build/eco1``.
+#. ``scripts/wire_changes.py`` compares the ECO's final DEF with release 1.0's, net by
+   net (``build/eco1/final/wires.txt``).
+
+``scripts/eco1_except.py`` writes the removed cells into ``[frozen] except`` of
+``signoff/wqe_engine_eco1.toml`` from ``cones.json``. The configuration includes the
+same locked limits as release 1.0, names the patched copy through
+``eco/eco1/design.json``, and starts ``[frozen]`` from release 1.0's final database.
+
 Macro placement
 ---------------
 
