@@ -49,8 +49,9 @@ You run every command from the repository's root. The flow needs the installed
    * - ``make final``
      - ``build/flow/final/wqe_engine.odb``, DEF, SPEF, GDS and the timing reports
    * - ``make signoff``
-     - every stage to the GDS, then ``signoff run signoff/wqe_engine.toml`` and
-       ``make check-own``
+     - every stage of release 1.0 to the GDS and its views, then ECO 1 (below), then
+       ``signoff run`` of ``signoff/wqe_engine.toml`` and of
+       ``signoff/wqe_engine_eco1.toml``, ``make check-own`` and ``make check-own-eco1``
    * - ``make check-own``
      - the project's own checks on the final database (see below)
    * - ``make views``
@@ -225,21 +226,21 @@ The stage runs in these steps, each with its log in its own folder:
    pin, and sweeps the gates that no longer drive anything. It writes every edit as a
    Tcl command (``build/eco1/cones/cones.tcl``) and the lists of added and removed cells
    and changed nets (``cones.json``).
-#. ``flow/eco1_place.tcl`` reads release 1.0's final database, takes the fill out,
-   routes every net globally so that the incremental router sees the usage of the
-   others, starts the incremental global route, replays the edits, places the new
-   cells in free sites with every start cell locked and one site of padding beside each
-   new cell, drops the wires of every changed net and ends the incremental route.
-   It then runs the detailed router's checker over the die and lists the nets under
-   its marks.
-#. ``flow/eco1_route.tcl`` drops the wires of those nets as well and runs the detailed
-   router in a session of its own, then fills the rows and connects the supplies. The
-   router's checker marks read-back wires of release 1.0 (758 marks on 274 nets, where
-   its last pass in the release run found none), and it rips those nets up wherever it
-   meets them. A routed net that it rips up has no pin access points, and the router
-   then stops with DRT-1231, so those nets are routed afresh with the patch. If it still
-   stops with DRT-1231, the Makefile adds the net of the named pin to
-   ``access_pins.txt`` and runs the step again, three times at most.
+#. ``flow/eco1_place.tcl`` reads release 1.0's final database at SS and FF, takes the
+   fill out, starts the incremental global route, replays the edits, places the new
+   cells in free sites with every start cell locked and one site of padding beside
+   each new cell, drops the wires of every changed net and ends the incremental route.
+   The unchanged nets keep the guides of release 1.0's global route. It then sizes the
+   new cells at placement parasitics with a 20 ps setup margin, every start cell kept
+   as it is (``repair_timing`` without buffering, since a buffer before a start cell's
+   pin would change that cell), and legalizes the resized cells the same way.
+#. ``flow/eco1_route.tcl`` drops every signal wire, keeps the guides, and runs the
+   detailed router in a session of its own, then fills the rows and connects the
+   supplies. Routing only the changed nets does not finish on this block. The router
+   gives pin access points only to nets that it must route, and its checker marks
+   release 1.0's read-back wires (758 marks on 274 nets, where its last pass in the
+   release run found none). It rips marked nets up wherever it meets them, and on a
+   pin of such a net it stops with DRT-1231 (``runs/016-eco1.rst``).
 #. The release flow's post-route repair (extraction in a session of its own, timing of
    every mode, swaps for hold below ``ECO_HOLD_MARGIN``, repair only where something
    fails) and final stage run on the ECO's database with ``FLOW=build/eco1``.

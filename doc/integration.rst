@@ -570,6 +570,28 @@ layout.
 The Liberty models cover the functional mode only. In the MBIST and shift modes the top
 is timed flat, with the netlist, the SPEF and the mode's SDC.
 
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 is release 1.0's layout with ECO 1, which makes a register write clear each
+of the four error counters and raises the ID to revision 2 (:doc:`interface`). Software
+tells the two apart by the ID: release 1.0 reads 0x5751_0001 and release 1.1 reads
+0x5751_0002. Release 1.1 is not yet signed off (``runs/016-eco1.rst``), so the top keeps
+release 1.0's views until it is.
+
+For the top, ECO 1 is meant to change only the block's contents. Every cell of release
+1.0 keeps its place and its pins, so the outline, the pin order, the macro placement,
+the supplies, the clocks and resets, the BIST sequence and its cycle count stay as this
+document gives them. The timing models, netlist, GDS and parasitics change, and are
+written by ``make eco1-views`` into ``build/eco1/views/`` as ``make views`` writes release
+1.0's.
+
+The abstract should equal ``views/wqe_engine.lef``, so that the floorplan of the top
+stays, and ``make eco1-views`` compares the two byte for byte. On the layout of run 016
+they differ in one place: the obstruction over the outline starts at y 0.031 um in
+place of 0.067 um on every layer, because the bounding box of the block's shapes now
+reaches 36 nm closer to its south edge. Pins and outline are equal.
+
 Running BIST
 ------------
 

@@ -314,11 +314,78 @@ A pop of a queue that has no work left clears its scheduled bit without a read a
 not counted in ``context_rmw_per_kcycle``. In the workload every scheduled queue has
 work at its pop, so the count holds every read-modify-write of the bank.
 
+ECO 1 bench
+-----------
+
+ECO 1 changes the bench by a patch, ``eco/eco1/tb.patch``, which ``make eco1-src``
+applies with the RTL patch to copies in ``build/eco1/src/``. The ECO's design description
+``eco/eco1/design.json`` names those copies and keeps the twelve runs. Only three expected
+values change: ID reads 0x5751_0002 (``ID_VALUE`` in the model, used at five places in the
+bench), the model clears a counter on a register write to it, and the write of 0x1234 to
+DB_DROPPED in the ``registers`` run now clears it in the model (the read after it still
+expects 0). The new tests are written from :doc:`interface` and added to existing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what the patch adds
+   * - ``registers``
+     - Five rounds that clear each counter with 0, all ones, 0x0000FFFF, 0xFFFF0000 and
+       a random word. Each clear is followed at once by a read that must return 0, and
+       then all four counters are checked against the model. Writes to ID, STATUS,
+       QUEUE_STATUS, MBIST_FAILED, MBIST_RESULT 0 and 16 and to unaligned counter
+       addresses, with the counters not 0, change nothing.
+   * - ``registers``
+     - The same-cycle sweep. A single event is placed 0 to 31 core cycles after
+       ``reg_req`` rises, once under a read and once under a clear, from the same count,
+       the same ``clk_reg`` phase and the same core cycle modulo 4. The clear must leave
+       exactly the events that the read did not see, and the window must start with the
+       event seen and end with it missed. This runs on CPL_STALE and CPL_UNEXPECTED (the
+       read first misses the event at offset 14), and on DB_DROPPED in all four frame
+       phases with one doorbell and with a burst of four, one to each bank, which puts
+       two banks' drops in the clear's cycle.
+   * - ``registers``
+     - 65,537 stale beats, after which CPL_STALE must read 0xFFFF. A clear with a beat
+       in its own cycle must leave 1, and two more beats must give 3.
+   * - ``reset_core``
+     - All four counters are raised before the core reset, which must clear them. Then
+       24 core resets, 2 cycles apart, meet a clear of CPL_STALE with 2 stale beats
+       during the sweep. A ``reg_ack`` after the sweep means the clear was made again
+       and the counter must read 0, and otherwise it must read 2. Both outcomes must
+       occur.
+   * - ``reset_reg``
+     - 48 register resets, one core cycle apart, meet a clear of each counter in turn.
+       A completed write must leave 0 and an abandoned one 0 or the count before the
+       write. Events after the reset then count on top, and the other counters do not
+       change. Both abandoned outcomes must occur.
+   * - ``mbist_fault``
+     - With the faults' results present, writes to MBIST_FAILED and every
+       MBIST_RESULT leave every result unchanged.
+
+On release 1.0's RTL every run of the patched bench fails on the ID, and the
+``registers``, ``reset_core`` and ``reset_reg`` runs fail on the counters as well. The
+runs take 18.6 s of simulation together (11.6 s before the patch). Both mutant draws
+(default and ``--seed 2``) on the patched copy catch 30 of 30 and 20 of 20. They reach
+the new logic only through two reset values, so five hand-made mutants of the clears
+were run on scratch copies (the clear loses its cycle's stale event, the clear is made
+one state late, a saturated counter ignores its clear, the DB_DROPPED clear keeps one
+drop or only bank 0's), and the ``registers`` run catches all five.
+
+Some cases are reached only in part. WQE_BAD is not swept at cycle precision, because
+its event comes from decoding a completed read, whose timing depends on pool and
+decoder state that the bench cannot hold equal between the read and the clear. It is
+covered by the other clear tests. The DB_DROPPED sweep reaches the clear's own cycle in
+2 of the 4 frame phases, since drops land only on some frame cycles, and puts at most
+two drops there, never three or four. Only CPL_STALE is driven to 0xFFFF. The clear
+against a core reset is checked on CPL_STALE only, since for the other counters the
+reset alone explains a reading of 0.
+
 Limits
 ------
 
-The bench does not reach the saturation of the 16-bit counters, which would take 65,536
-events. It runs only the default ``TAGS``, since it overrides no parameter. The six and
+Release 1.0's bench does not reach the saturation of the 16-bit counters, which would
+take 65,536 events (ECO 1's bench does, on CPL_STALE). It runs only the default ``TAGS``, since it overrides no parameter. The six and
 seven-cycle latencies from pool read to segment bus are not visible at the pins and are
 asserted in the RTL, and the bench checks the rate that they allow. A BIST run reports
 one failing bit for each macro, so the fault run checks the failing-bit search of each

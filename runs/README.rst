@@ -131,6 +131,14 @@ macros.
      - 0
      - 0
      - 52.8%
+   * - 016, ECO 1 on release 1.0 (every net rerouted)
+     - final, not signed off
+     - -52.4
+     - -129.4
+     - +4.7
+     - not run
+     - 0
+     - not measured
 
 From run 008 on, timing is extracted after detailed routing, the worst of SS, TT and FF
 as sign-off measures it, and area is the clock-tree stage's utilization, at which the
@@ -148,6 +156,9 @@ Other records:
 * ``015-release.rst`` gives the release run of 1.0 from a clean clone: how it was run,
   its verdict with the release bars, stage times, what differs from run 014 and the
   repeatability of the flow.
+* ``016-eco1.rst`` gives ECO 1 on release 1.0's final database: the cone, its placement,
+  the detailed-route attempts and why only a full reroute finished, timing before and
+  after, the sign-off run and what stays open.
 * ``009-mutants.rst`` gives the mutant and coverage runs and the tests they led to.
 * ``012-hold-correlation.rst`` measures the hold slack that extraction takes off the
   global-route estimate on run 011's databases, from which the 16 ps hold margin of

@@ -356,6 +356,17 @@ except = [
 ]
 # end of removed cells
 
+# Size of the change, bounded by the resynthesized cone of the 66 changed registers
+# (runs/016-eco1.rst): the copy adds at most the cone's 328 gates, and the patch changes
+# the pins of 469 nets, to which the router may add one neighbour each
+[[goal]]
+figure = "cells_added"
+max = 328
+
+[[goal]]
+figure = "nets_rerouted"
+max = 938
+
 # Hand-off views of the ECO, compared with the ones make eco1-views builds
 [[rebuilt]]
 committed = "views/eco1/wqe_engine_*.lib"

@@ -12,77 +12,129 @@ placed twice at the NIC top.
 
 ![layout](doc/layout.png)
 
-The routed block, 263.4 x 176.7 um (`make picture` on the final database): front unit
-orange, back unit green, control red, other logic, clock and hold cells grey, macros
-hatched along the south edge.
+Release 1.0's routed block, 263.4 x 176.7 um (`make picture` on the final database):
+front unit orange, back unit green, control red, other logic, clock and hold cells grey,
+macros hatched along the south edge.
+
+## Releases
+
+**This commit is release 1.1: release 1.0's layout with ECO 1. Release 1.1 is not signed
+off.** ECO 1 makes a register write clear each of the four error counters and raises
+the ID to revision 2 (0x5751_0002), as `doc/interface.rst` specifies. Release 1.0 stays
+the signed-off layout, and this commit still builds it unchanged.
+
+| release | design | how to build | sign-off |
+|---|---|---|---|
+| 1.0 | `rtl/`, `tb/`, `models/`, `constraints/`, `design.json`, frozen | `make final views`, then `signoff run signoff/wqe_engine.toml` | SIGNOFF PASS with the release bars (run 015, and again on this commit's build) |
+| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | not signed off (run 016): setup misses, and the change's routing is not held to its bound |
+
+`make signoff` builds release 1.0 and then ECO 1 from a clean clone, and runs both
+sign-off configurations and the project's own checks on both databases
+(`make check-own`, `make check-own-eco1`).
 
 ## Targets and results
 
-**This commit is release 1.0.** The RTL is frozen, and with it the outline of
-263.412 x 176.670 um (die_area_um2 46,537). The release run (run 015,
-`runs/015-release.rst`) built every stage from synthesis to the GDS on a clean clone
-of commit 9ff427f with `make signoff`, and `signoff run signoff/wqe_engine.toml
---release` on that build gave **SIGNOFF PASS** in the func, mbist and shift modes at
-SS, TT and FF, with `signoff/pending` empty; the project's own checks passed on the
-same layout. The commits after 9ff427f change only records and documents, so the
-design, constraints, flow and views of this commit are those of the release run, and
-every figure below comes from run 015 (its sign-off, its `make check-own` and its flow
-reports). The macros' Liberty is typical
-only, so every timing and power figure that involves them is an estimate.
+Release 1.0's figures come from the release run 015 (`runs/015-release.rst`) of commit
+9ff427f, whose design, constraints and flow this commit keeps. `signoff run
+signoff/wqe_engine.toml --release` on this commit's build gave SIGNOFF PASS again, with
+the same figures. Release 1.1's figures come from run 016 (`runs/016-eco1.rst`), the
+ECO stage on release 1.0's final database, and from `signoff run
+signoff/wqe_engine_eco1.toml` on its layout. That layout was routed by the stage as it
+stood before this commit added the sizing of the new cells and kept release 1.0's
+guides for the unchanged nets (the record gives both versions). The macros' Liberty is
+typical only, so every timing and power figure that involves them is an estimate.
 
-| target | specification | measured | where |
-|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS, TNS 0, in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | signoff slack |
-| hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 ps TT, +6.9 ps FF in every mode (the flow keeps 6 ps inside the block for flat timing at the top) | signoff slack |
-| port registers | within 30 ps of the mean clock arrival | 27.8 ps at worst; clk_core insertion 358.5 ps mean, skew 80.6 ps at SS | signoff clocks |
-| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF (a leaf buffer's input); flip-flops 52.9 ps | `make check-clock-slew` |
-| slew, load | Liberty's limits | no pin over | signoff electrical |
-| segment bus rate | at least 900 beats per 1,000 cycles | 971 (workload run), 982 with beat-by-beat interleaved completions | bench |
-| context bank rate | at least 490 RMWs per 1,000 cycles on a saturated bank | 500 | bench |
-| pool read to segment pins | at most 7 cycles (first beat 6) | 7 and 6, held by RTL assertions in every bench run | bench |
-| MBIST | every macro at 1.0 GHz, failing bit reported against its own macro | all 17 macros, faults reported with address and bit; 2,561 cycles as the bench counts them, on the RTL and both netlists | bench, gatesim, `doc/integration.rst` |
-| cells | about 50,000, ceiling 100,000 | 52,749 after synthesis, 72,322 placed (taps, clock tree, hold cells, no fill) | signoff size, placement |
-| outline | die_area_um2 at most 46,540 | 46,537 | signoff goals |
-| utilization | 53% at RTL freeze | 52.8% after the clock tree, 53.6% final | `make check-util`, signoff placement |
-| routing | no overflow, no DRC | global route overflow 0, 0 router violations, DRC 0 on the 98 of 486 windows that the command draws (beyond 55,271 markers of rules that stock blocks break) | signoff routing, drc |
-| LVS | clean | pass (metal and vias traced to every pin; no device extraction in the kit) | signoff lvs |
-| static IR drop | at most 3% per rail | 1.38% (9.7 mV) at 105.9 mW | signoff ir, power |
-| SLVT share | at most 32% of cells | 0.2% | `make check-slvt` |
-| scan | 20 chains within 5% | 20 chains of 771 to 772 flops, 2 lockup latches; shift simulation passes on all 20 | `make check-chains`, `make check-scan-shift` |
-| pins | edge, layer and order of `views/wqe_engine.pins` | all 835 pins | `make check-pins` |
-| verification | bench passes, 90% coverage, mutants | 12 of 12 runs pass, also on both netlists; 99.6% lines, 99.0% branches; mutants 100% of 30 and 100% of 20 | signoff bench, gatesim, coverage, mutants |
+| target | specification | release 1.0 (run 015) | release 1.1 (run 016) | where |
+|---|---|---|---|---|
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | **missed**: WNS -52.4 ps at SS in func and mbist (DB_DROPPED cone), output `seg_valid` -42.4 ps; TT +77.2, FF +148.1; shift +912.1 ps | signoff slack |
+| hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +10.9 ps SS, +9.7 TT, +4.7 FF (met, below the 6 ps kept for the top) | signoff slack |
+| port registers | within 30 ps of the mean clock arrival | 27.8 ps | 29.2 ps | signoff clocks |
+| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF | not measured | `make check-clock-slew` |
+| slew, load | Liberty's limits | no pin over | **22 pins of new cells over 320 ps at SS**, worst 390.4 ps | signoff electrical |
+| segment bus rate | at least 900 beats per 1,000 cycles | 971 (workload run), 982 interleaved | 971, 982 | bench |
+| context bank rate | at least 490 RMWs per 1,000 cycles on a saturated bank | 500 | 500 | bench |
+| pool read to segment pins | at most 7 cycles (first beat 6) | 7 and 6, held by RTL assertions | the same | bench |
+| MBIST | every macro at 1.0 GHz, failing bit against its own macro | all 17 macros; 2,561 cycles on the RTL and both netlists | the same | bench, gatesim |
+| counters and ID (ECO 1) | a write clears a counter, no event lost, ID 0x5751_0002 | (revision 1) | 12 of 12 runs pass on the patched RTL and both netlists; every run fails on release 1.0's RTL | bench, gatesim |
+| equivalence | final netlist equal to the synthesized one and to the RTL | pass | pass: 15,433 registers and 411 outputs proved | signoff equiv, rtl |
+| cells | about 50,000, ceiling 100,000 | 52,749 after synthesis, 72,322 placed | 52,536 after resynthesis; 295 added, 236 removed | signoff size, frozen |
+| frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.0 | (start) | all kept; 236 removed cells listed | signoff frozen |
+| change size | bounds from the cone: cells added at most 328, nets rerouted at most 938 | (start) | 295 cells added; **27,806 nets rerouted** | signoff goals |
+| outline | die_area_um2 at most 46,540 | 46,537 | 46,537 | signoff goals |
+| utilization | 53% at RTL freeze | 52.8% after the clock tree, 53.6% final | not measured | `make check-util` |
+| routing | no overflow, no DRC | 0 router violations, DRC 0 on the deck's windows | 0 router violations, 0 opens and shorts, DRC 0 on the deck's windows | signoff routing, drc |
+| LVS | clean | pass | pass | signoff lvs |
+| static IR drop | at most 3% per rail | 1.38% (9.7 mV) at 105.9 mW | 1.38% (9.68 mV) at 105.9 mW | signoff ir, power |
+| SLVT share | at most 32% of cells | 0.2% | not measured | `make check-slvt` |
+| scan | 20 chains within 5% | 20 chains of 771 to 772 flops; shift simulation passes | no flop added or removed; checks not run | `make check-chains`, `make check-scan-shift` |
+| pins | edge, layer and order of `views/wqe_engine.pins` | all 835 pins | unchanged (signoff frozen: pins, pin order) | `make check-pins`, signoff frozen |
+| verification | bench passes, 90% coverage, mutants | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20 | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20 | signoff bench, coverage, mutants |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`, each row naming the test or run that covers it), two
-Murphi models that pass (`make model`), the full RTL at TAGS 24, frozen with the
-outline, the self-checking bench with its reference model, constraints for the three
-modes, and the flow from synthesis to the GDS with a post-route repair stage
-(`make eco`) that mends hold by swapping cells to their RVT twins without touching a
-wire (`runs/013-post-route-repair.rst`); in the release it swapped 5 flip-flops to hold
-a 6 ps margin inside the block, and every net kept its wires. The flow repeats
-exactly at 8 threads: the release build's clock-tree and routed databases are
-bit-identical to those built in the working tree. The release sign-off passes with
-the release bars (run 015). The project's own checks (`make check-own`: four-state
-reset, SLVT share, chains, scan shift, utilization, clock transition, pin order) pass
-on the same layout, and each was seen to fail on a bad input (`make check-own-faults`).
-The global-route hold margin of 16 ps comes from a measurement of the loss to
-extraction (`runs/012-hold-correlation.rst`). The hand-off views (`make views`) are
-committed as text where small enough (`views/`: LEF, Liberty at SS, TT and FF, SDC of
-each mode), and the release run found them equal to the ones it built (`rebuilt`, 7 of
-7).
+Closed for release 1.0: the specification and interface (`doc/plan.rst`,
+`doc/interface.rst`), the review table (`doc/design_review.rst`, each row naming the test
+or run that covers it), two Murphi models that pass (`make model`), the full RTL at TAGS
+24, frozen with the outline, the self-checking bench with its reference model,
+constraints for the three modes, and the flow from synthesis to the GDS with a
+post-route repair stage (`make eco`) that mends hold by swapping cells to their RVT
+twins without touching a wire (`runs/013-post-route-repair.rst`). The release sign-off
+passes with the release bars (run 015), and the project's own checks (`make check-own`:
+four-state reset, SLVT share, chains, scan shift, utilization, clock transition, pin
+order) pass on the same layout, each seen to fail on a bad input (`make
+check-own-faults`). The hand-off views are committed as text where small enough
+(`views/`: LEF, Liberty at SS, TT and FF, SDC of each mode), and the release run found
+them equal to the ones it built (`rebuilt`, 7 of 7).
+
+Closed for ECO 1: its specification in `doc/interface.rst`, the RTL and bench patches,
+and their verification. The patched bench passes all twelve runs (`signoff run
+signoff/wqe_engine_eco1.toml --only lock,design,bench`, also in CI), every run fails on
+release 1.0's RTL, and the default and `--seed 2` mutant draws catch 30 of 30 and 20 of
+20 (`doc/verification.rst`). The ECO stage (`make eco1`, `doc/flow.rst`) proves which
+registers changed (66 of 17,522 endpoints, by Yosys), copies their cones into release
+1.0's final database (295 cells added, 236 removed, the resynthesized cone being 328
+gates), places the new cells in free sites with every start cell locked, and routes
+clean. `[frozen]` passes on ports, pins, pin order, outline, clock tree and placement.
 
 Open:
-- The routing path of the post-route repair (delay cells, incremental global route and
-  detailed routing of the changed nets) was not seen to converge: on run 011 each pass
-  of the detailed router took about 20 minutes and the run was stopped in its second
-  pass. The swap path mends hold misses of a few ps without it, and the release did not
-  need the routing path.
-- Mutant draw `--seed 4` leaves 2 survivors (29 of 30 and 19 of 20 caught), for which no port-visible
-  test was found (`runs/009-mutants.rst`); the default, `--seed 2` and `--seed 3` draws
-  catch all.
+- ECO 1 is not signed off (run 016). The routed layout misses setup at SS by 52.4 ps on
+  the DB_DROPPED cone, copied as synthesized in gates of the smallest drive, and by
+  42.4 ps on the path from the core reset to `seg_valid`, release 1.0's logic with new
+  wires. It has 22 slew and load misses on the new nets.
+- Routing only the changed nets does not finish on this block: the detailed router
+  stopped twice with DRT-1231 on a pin of a net that the patch does not touch, once it
+  ripped that net up. The stage therefore routes every net again on kept guides, and
+  `nets_rerouted` is 27,806 against the bound of 938 derived from the cone
+  (`signoff/pending`). For the same reason the routing path of the post-route repair
+  (delay cells and routing of the changed nets) stays unproven; it also stops in
+  `repair_design` with RSZ-0074 on routed databases.
+- The stage now sizes the new cells ahead of routing (DB_DROPPED path +28.7 ps at
+  placement parasitics) and keeps release 1.0's guides for the unchanged nets, so that
+  the detailed route can follow release 1.0's wires. That version has not yet been
+  routed and judged.
+- The ECO's hand-off views are not committed, since its layout is not signed off. Its
+  LEF is compared with `views/wqe_engine.lef` by `make eco1-views`.
+- Repeatability across machines: see below.
+- Mutant draw `--seed 4` on release 1.0 leaves 2 survivors (29 of 30 and 19 of 20
+  caught), for which no port-visible test was found (`runs/009-mutants.rst`).
 - The macros' timing and power views are typical only, so their figures are estimates.
+
+## Repeatability
+
+On one machine the flow repeats bit for bit at 8 threads: the release build of run 015,
+made in a clean clone, and the working tree gave clock-tree, routed and final databases
+with the same SHA-256 (`979e6516...`, `151165ff...`, `e07c5aeb...`), and the two GDS
+files differ only in their header dates. A clean build of release 1.0 on another machine
+gave the same clock-tree database and every sign-off figure of run 015, with SIGNOFF
+PASS and the project's own checks passing, but a different routed database
+(`9fb01942...`) and so a different final one (`c0c50d6a...`). Its routed DEF was not
+available here, so the nets whose wires differ were not found. The stages from global
+routing on therefore depend on the machine, although they repeat on one machine. The
+one input that the flow itself varies by machine is the detailed router's allocator:
+`libjemalloc2` is preloaded where it is installed. A repeat of the detailed route here
+without it was started and stopped for memory, to make room for the ECO's routing, so
+whether it explains the difference is not known. What was seen to hold across machines
+is the sign-off result and its figures, not the routed database's bits.
 
 ## Layout of the repository
 
@@ -93,9 +145,10 @@ Open:
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models of the message protocol and the context-bank pipeline (`make model`) |
 | `constraints/` | SDC by mode (`func`, `mbist`, `shift`), arranged by clock and interface |
-| `flow/` | the Tcl flow driven by `make`: synthesis, floorplan, scan, placement, stitching, clock tree, global and detailed routing, post-route repair, final, views |
+| `flow/` | the Tcl flow driven by `make`: synthesis, floorplan, scan, placement, stitching, clock tree, global and detailed routing, post-route repair, final, views, and the ECO 1 stage (`eco1_cones.py`, `eco1_place.tcl`, `eco1_route.tcl`) |
+| `eco/eco1/` | ECO 1's RTL and bench patches and its design description, which name the patched copies under `build/eco1/src` |
 | `scripts/` | pin order, outline at freeze, floorplan check, GDS stream, reports, and the project's own checks (four-state reset, SLVT share, chains, scan shift, utilization, clock transition, pin order) |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0 (`wqe_engine.toml`) and of ECO 1 (`wqe_engine_eco1.toml`), the specification's locked limits and the pending list |
 | `views/` | the pin order and the text hand-off views (LEF, Liberty, SDC) for the NIC top |
 | `doc/` | specification (`plan.rst`), interface, integration notes, verification, models, flow, design review |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
@@ -117,10 +170,13 @@ make ci
 ```
 
 That runs `signoff run signoff/wqe_engine.toml --only lock,design,bench,coverage,mutants`,
-then synthesis, floorplan, scan swap and placement with their checks, the floorplan and
-scan check with its failing demonstration, and `signoff run --early` on the placed
-database. `make signoff` rebuilds every stage to the GDS and runs the full sign-off and
-the project's own checks (`make check-own`); it takes about four hours on 8 threads and
-runs outside CI. `make signoff SIGNOFF_FLAGS="--release"` applies the release bars in
-the same sign-off run; the sign-off command refuses `--record` together with
-`--release`, so figures are recorded in a run of their own.
+then `make eco1-src` and `signoff run signoff/wqe_engine_eco1.toml --only
+lock,design,bench` on the patched copy, then synthesis, floorplan, scan swap and
+placement with their checks, the floorplan and scan check with its failing
+demonstration, and `signoff run --early` on the placed database. It took 13 minutes on a
+clean clone. `make signoff` rebuilds release 1.0 to the GDS, then ECO 1, and runs both
+sign-off configurations and the project's own checks on both; release 1.0 alone takes
+about three hours on 8 threads, and the ECO stage about two more, so it runs outside
+CI. `make signoff SIGNOFF_FLAGS="--release"` applies the release bars in the same
+sign-off runs; the sign-off command refuses `--record` together with `--release`, so
+figures are recorded in a run of their own.
