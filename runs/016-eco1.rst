@@ -263,6 +263,11 @@ arrival (27.8 ps before), IR drop 1.38% on VDD at 105.9 mW, 72,384 nets routed w
 open or short, DRC clean on the deck's windows, LVS pass. The wire length grew from
 530,523 to 536,170 um.
 
+``make check-own-eco1`` passes on the same layout: four-state reset on the
+resynthesized netlist and the patched RTL, SLVT 0.2%, 20 chains of 771 to 772 flops
+with scan shift passing, utilization 53.6% final, clock transition 69.9 ps at SS
+against 80, and all 835 pins.
+
 The abstract
 ------------
 
@@ -288,8 +293,6 @@ What is open
   judged.
 * The ECO's abstract differs from ``views/wqe_engine.lef`` in the lower edge of its
   obstruction (0.031 against 0.067 um), and its Liberty and SDC views are not committed.
-* ``make check-own-eco1`` was started on this layout; its result is not part of this
-  record.
 * The macros' timing views are typical only, so the slack figures are estimates.
 
 Files

@@ -30,7 +30,8 @@ the signed-off layout, and this commit still builds it unchanged.
 
 `make signoff` builds release 1.0 and then ECO 1 from a clean clone, and runs both
 sign-off configurations and the project's own checks on both databases
-(`make check-own`, `make check-own-eco1`).
+(`make check-own`, `make check-own-eco1`). `make check-own-eco1` passes on release 1.1's
+routed layout of run 016.
 
 ## Targets and results
 
@@ -49,7 +50,7 @@ typical only, so every timing and power figure that involves them is an estimate
 | core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | **missed**: WNS -52.4 ps at SS in func and mbist (DB_DROPPED cone), output `seg_valid` -42.4 ps; TT +77.2, FF +148.1; shift +912.1 ps | signoff slack |
 | hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +10.9 ps SS, +9.7 TT, +4.7 FF (met, below the 6 ps kept for the top) | signoff slack |
 | port registers | within 30 ps of the mean clock arrival | 27.8 ps | 29.2 ps | signoff clocks |
-| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF | not measured | `make check-clock-slew` |
+| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF | 69.9 ps at SS, 67.1 TT, 67.1 FF | `make check-clock-slew` |
 | slew, load | Liberty's limits | no pin over | **22 pins of new cells over 320 ps at SS**, worst 390.4 ps | signoff electrical |
 | segment bus rate | at least 900 beats per 1,000 cycles | 971 (workload run), 982 interleaved | 971, 982 | bench |
 | context bank rate | at least 490 RMWs per 1,000 cycles on a saturated bank | 500 | 500 | bench |
@@ -61,14 +62,14 @@ typical only, so every timing and power figure that involves them is an estimate
 | frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.0 | (start) | all kept; 236 removed cells listed | signoff frozen |
 | change size | bounds from the cone: cells added at most 328, nets rerouted at most 938 | (start) | 295 cells added; **27,806 nets rerouted** | signoff goals |
 | outline | die_area_um2 at most 46,540 | 46,537 | 46,537 | signoff goals |
-| utilization | 53% at RTL freeze | 52.8% after the clock tree, 53.6% final | not measured | `make check-util` |
+| utilization | 53% at RTL freeze | 52.8% after the clock tree, 53.6% final | 53.6% final (cells 11,728 um2) | `make check-util` |
 | routing | no overflow, no DRC | 0 router violations, DRC 0 on the deck's windows | 0 router violations, 0 opens and shorts, DRC 0 on the deck's windows | signoff routing, drc |
 | LVS | clean | pass | pass | signoff lvs |
 | static IR drop | at most 3% per rail | 1.38% (9.7 mV) at 105.9 mW | 1.38% (9.68 mV) at 105.9 mW | signoff ir, power |
-| SLVT share | at most 32% of cells | 0.2% | not measured | `make check-slvt` |
-| scan | 20 chains within 5% | 20 chains of 771 to 772 flops; shift simulation passes | no flop added or removed; checks not run | `make check-chains`, `make check-scan-shift` |
-| pins | edge, layer and order of `views/wqe_engine.pins` | all 835 pins | unchanged (signoff frozen: pins, pin order) | `make check-pins`, signoff frozen |
-| verification | bench passes, 90% coverage, mutants | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20 | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20 | signoff bench, coverage, mutants |
+| SLVT share | at most 32% of cells | 0.2% | 0.2% | `make check-slvt` |
+| scan | 20 chains within 5% | 20 chains of 771 to 772 flops; shift simulation passes | the same chains; shift simulation passes | `make check-chains`, `make check-scan-shift` |
+| pins | edge, layer and order of `views/wqe_engine.pins` | all 835 pins | all 835 pins, and unchanged (signoff frozen) | `make check-pins`, signoff frozen |
+| verification | bench passes, 90% coverage, mutants | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20 | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20; four-state reset passes on the resynthesized netlist and the patched RTL | signoff bench, coverage, mutants; `make check-xreset` |
 
 ## What is closed and what is open
 
