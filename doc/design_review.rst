@@ -164,3 +164,64 @@ budgets. Every fault below was shown with a failing case, and the specification 
      - minor
      - Slot A prefers a fetch and slot B a doorbell.
      - context pipeline model, bench workload (500 RMWs per 1,000 cycles)
+
+ECO 1
+-----
+
+ECO 1 (clearing counters, ID revision 2) was reviewed in the same way by a reader who
+had no part in it, against :doc:`interface`, the RTL patch ``eco/eco1/rtl.patch`` and
+release 1.0's routed layout with the ECO (run 016, ``runs/016-eco1.rst``). The logic
+was found correct. The faults are of the layout and of the specification's wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A drop on bank 0 at SS reaches ``db_dropped[2]`` through 18 small copied gates
+       (sum of four drops, 17-bit add, saturation, clear) and misses setup by 52.4 ps,
+       where release 1.0 had +146 ps on the same endpoint.
+     - serious
+     - Size the copied cone ahead of routing (``flow/eco1_place.tcl``, +28.7 ps at
+       placement parasitics). Open until a routed layout meets it.
+     - signoff slack, run 016 (fails, in ``signoff/pending``)
+   * - E2
+     - 22 pins over the 320 ps slew limit at SS, on the register-port address nets in
+       ``clk_reg`` that the new ID read logic loads: ``u_control.access_addr[1]`` drives
+       28.8 fF at 373 ps, and a decode net went from 9 to 14 loads.
+     - serious
+     - Buffer or upsize the loaded nets. The sizing of new cells alone does not reach
+       them, since the start cells are kept as they are. Open.
+     - signoff electrical, run 016 (fails, in ``signoff/pending``)
+   * - E3
+     - The output path from the core reset to ``seg_valid``, release 1.0's logic, misses
+       setup by 42.4 ps after the ECO rerouted every net on fresh guides.
+     - serious
+     - Keep release 1.0's guides for the unchanged nets (``flow/eco1_place.tcl``), and
+       route only the changed nets once the router allows it. Open.
+     - signoff slack, run 016 (fails, in ``signoff/pending``)
+   * - E4
+     - A clear made before a core reset, then a live-epoch beat for a tag that is not
+       outstanding during the sweep: CPL_UNEXPECTED reads 1, where the clear-and-reset
+       row said 0 plus stale beats only.
+     - minor
+     - The row now names the beats that each completion counter can count during the
+       sweep.
+     - review simulation of the patched RTL; bench reset_core checks CPL_STALE only
+   * - E5
+     - "A write to the four counters clears them" reads as one write clearing all four.
+     - minor
+     - Reworded: a write to one of the counters clears that counter.
+     - bench registers (each clear leaves the other counters as the model has them)
+   * - E6
+     - The same-cycle rule cannot be checked from the ports as written: no latency from
+       an event to its count and no definition of transfers started alike.
+     - minor
+     - The interface defines started alike and says that the rule is checked against a
+       read started alike.
+     - bench registers (read-against-clear sweep)

@@ -298,8 +298,8 @@ Registers
 
 Every register is 32 bits wide at a word-aligned byte address. A read of an unlisted or
 unaligned address returns 0 and a write there is ignored, and both are acknowledged. A
-write to the four counters clears them. A write to any other read-only register is
-ignored. Bits not listed read as 0.
+write to one of the four counters clears that counter. A write to any other read-only
+register is ignored. Bits not listed read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -414,10 +414,15 @@ Counters
    again from 0. A core reset still clears all four.
 
    The core performs a counter read and a counter write at the same point of a
-   transfer, so two transfers started alike are performed in the same core cycle. A read
-   returns the count as it stands in that cycle, which is exactly what a clear in its
-   place would have discarded. You can therefore read a counter and then clear it, and
-   lose only the events counted between the two transfers.
+   transfer, so two transfers started alike are performed in the same core cycle.
+   Started alike means that ``reg_req`` rises at the same ``clk_reg`` edge, at the same
+   phase of ``clk_core``, with the port idle and its acknowledge low, and away from the
+   window in which the core's synchronizer samples the request. A read returns the count
+   as it stands in that cycle, which is exactly what a clear in its place would have
+   discarded. You can therefore read a counter and then clear it, and lose only the
+   events counted between the two transfers. No latency from a port event to its count
+   is specified, so the rule for events in the clear's own cycle is checked against a
+   read started alike.
 
 CTX_COMMAND
    A write of 1 reads the context of queue CTX_QUEUE into CTX_DATA0 to CTX_DATA3, and a
@@ -483,9 +488,10 @@ Where requests meet
      - The clear is made and the event is counted after it: the counter reads 1 (for
        DB_DROPPED, the number of doorbells dropped in that cycle).
    * - counter clear and a core reset
-     - The counter reads 0 once the core is ready again, plus any stale completion
-       beats counted during the sweep. A clear that the core performs again after its
-       reset and sweep (the next row) also discards those beats.
+     - The counter reads 0 once the core is ready again, plus the completion beats
+       counted during the sweep: stale ones in CPL_STALE, and beats for a tag that is
+       not outstanding in CPL_UNEXPECTED. A clear that the core performs again after its
+       reset and sweep (the core-reset row below) also discards those beats.
    * - register reset during a clearing write
      - The transfer is abandoned without ``reg_ack``, and the core clears the counter
        once or not at all. No other counter changes. After the reset a read returns

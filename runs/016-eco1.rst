@@ -153,9 +153,13 @@ extraction)::
       3   -34.6   18    u_front.u_bank0.result_dropped$_SDFF_PN0_/QN -> db_dropped[1]$_SDFF_PN0_/D
       4   +20.8   11    u_core_reset.stages[1]$_DFF_PN0_/QN -> front_results[17]$_SDFFE_PP0P_/D
 
-Two causes show. The DB_DROPPED cone went in as synthesized, in gates of the smallest
-drive, through an 18-gate chain that adds the four banks' drops, saturates and clears,
-and the 22 slew and load misses are on its new nets. The path to ``seg_valid`` is
+Three causes show. The DB_DROPPED cone went in as synthesized, in gates of the smallest
+drive, through an 18-gate chain that adds the four banks' drops, saturates and clears
+(release 1.0 had +146 ps on these endpoints). The 22 slew misses are on register-port
+address nets in ``clk_reg``, which the new ID read logic of ``reg_rdata[1:0]`` loads more
+heavily: ``u_control.access_addr[1]`` drives 28.8 fF at 373 ps, and one decode net went
+from 9 to 14 loads (found by the review of the change, ``doc/design_review.rst``). The
+path to ``seg_valid`` is
 release 1.0's logic, unchanged, but rerouted: its wires now cost 42.4 ps more than the
 +40.5 ps of margin it had. Release 1.0's worst setup slack was +40.5 ps and its worst
 hold +6.9 ps at FF (run 015).
@@ -285,7 +289,9 @@ What is open
 ------------
 
 * ECO 1 is not signed off. Its routed layout misses setup by 52.4 ps (DB_DROPPED cone)
-  and 42.4 ps (``seg_valid`` after the reroute) at SS, and has 22 slew and load misses.
+  and 42.4 ps (``seg_valid`` after the reroute) at SS, and has 22 pins over the slew
+  limit on register-port address nets that the new ID logic loads. Sizing the new cells
+  does not reach those nets.
 * The changed-net route does not finish on this block (DRT-1231, above), so
   ``nets_rerouted`` is 27,806 against the cone's bound of 938. This also keeps open the
   post-route repair's routing path, which routes changed nets in the same way.

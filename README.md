@@ -101,7 +101,8 @@ Open:
 - ECO 1 is not signed off (run 016). The routed layout misses setup at SS by 52.4 ps on
   the DB_DROPPED cone, copied as synthesized in gates of the smallest drive, and by
   42.4 ps on the path from the core reset to `seg_valid`, release 1.0's logic with new
-  wires. It has 22 slew and load misses on the new nets.
+  wires. It has 22 pins over the slew limit, on register-port address nets in `clk_reg`
+  that the new ID read logic loads more heavily (`doc/design_review.rst`, E2).
 - Routing only the changed nets does not finish on this block: the detailed router
   stopped twice with DRT-1231 on a pin of a net that the patch does not touch, once it
   ripped that net up. The stage therefore routes every net again on kept guides, and
