@@ -51,7 +51,7 @@ typical only, so every timing and power figure that involves them is an estimate
 | hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +10.9 ps SS, +9.7 TT, +4.7 FF (met, below the 6 ps kept for the top) | signoff slack |
 | port registers | within 30 ps of the mean clock arrival | 27.8 ps | 29.2 ps | signoff clocks |
 | clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF | 69.9 ps at SS, 67.1 TT, 67.1 FF | `make check-clock-slew` |
-| slew, load | Liberty's limits | no pin over | **22 pins of new cells over 320 ps at SS**, worst 390.4 ps | signoff electrical |
+| slew, load | Liberty's limits | no pin over | **22 pins over 320 ps at SS**, worst 390.4 ps, on register-port address nets that the new ID logic loads | signoff electrical |
 | segment bus rate | at least 900 beats per 1,000 cycles | 971 (workload run), 982 interleaved | 971, 982 | bench |
 | context bank rate | at least 490 RMWs per 1,000 cycles on a saturated bank | 500 | 500 | bench |
 | pool read to segment pins | at most 7 cycles (first beat 6) | 7 and 6, held by RTL assertions | the same | bench |
