@@ -166,7 +166,10 @@ hold +6.9 ps at FF (run 015).
 
 The post-route repair's own routing path then stopped in ``repair_design`` with
 RSZ-0074 on the core reset net, as it had on the release's routed databases. The
-stage was not repaired further.
+stage was not repaired further. Run 016's final database was then written by
+``flow/final.tcl`` from the routed database by hand, and ``make eco1`` now does the same
+when the repair stops, with a message, so that ``make signoff`` reaches the ECO's
+sign-off.
 
 A repair ahead of detailed routing was added to ``flow/eco1_place.tcl``: the new cells
 are sized at placement parasitics with a 20 ps setup margin and every start cell kept

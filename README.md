@@ -26,7 +26,7 @@ the signed-off layout, and this commit still builds it unchanged.
 | release | design | how to build | sign-off |
 |---|---|---|---|
 | 1.0 | `rtl/`, `tb/`, `models/`, `constraints/`, `design.json`, frozen | `make final views`, then `signoff run signoff/wqe_engine.toml` | SIGNOFF PASS with the release bars (run 015, and again on this commit's build) |
-| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | not signed off (run 016): setup misses, and the change's routing is not held to its bound |
+| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | not signed off (run 016): setup and slew misses, and the change's routing is not held to its bound |
 
 `make signoff` builds release 1.0 and then ECO 1 from a clean clone, and runs both
 sign-off configurations and the project's own checks on both databases
