@@ -229,18 +229,32 @@ The stage runs in these steps, each with its log in its own folder:
 #. ``flow/eco1_place.tcl`` reads release 1.0's final database at SS and FF, takes the
    fill out, starts the incremental global route, replays the edits, places the new
    cells in free sites with every start cell locked and one site of padding beside
-   each new cell, drops the wires of every changed net and ends the incremental route.
-   The unchanged nets keep the guides of release 1.0's global route. It then sizes the
-   new cells at placement parasitics with a 20 ps setup margin, every start cell kept
-   as it is (``repair_timing`` without buffering, since a buffer before a start cell's
-   pin would change that cell), and legalizes the resized cells the same way.
-#. ``flow/eco1_route.tcl`` drops every signal wire, keeps the guides, and runs the
-   detailed router in a session of its own, then fills the rows and connects the
-   supplies. Routing only the changed nets does not finish on this block. The router
-   gives pin access points only to nets that it must route, and its checker marks
-   release 1.0's read-back wires (758 marks on 274 nets, where its last pass in the
-   release run found none). It rips marked nets up wherever it meets them, and on a
-   pin of such a net it stops with DRT-1231 (``runs/016-eco1.rst``).
+   each new cell. Where a start cell's net that gained new loads reads over 300 ps of
+   slew at SS with placement parasitics (about 50 ps above extraction on these nets),
+   it puts a ``BUFx2`` beside the driver before the new loads (``insert_buffer
+   -load_pins``), so that the start cell drives what it drove in release 1.0 plus one
+   buffer input, and the buffer drives the wire to the new loads. It then drops
+   the wires of every changed net and ends the incremental route; the unchanged nets
+   keep the guides of release 1.0's global route. It sizes the new cells at placement
+   parasitics with a 50 ps setup margin, every start cell kept as it is
+   (``repair_timing`` without buffering), legalizes the resized cells the same way, and
+   writes the placed database, its DEF and the global-route guides.
+#. ``flow/eco1_route.py`` routes the changed nets in a scratch session read from the
+   placed DEF. Every net that kept its wires becomes a special net whose special wiring
+   is the shapes of those wires (``flow/eco1_wires.py`` reads the DEF's regular wiring:
+   segments extended by half their width, vias at their points, patches), so that the
+   detailed router treats them as fixed and routes only the changed nets. Given the
+   whole block with its wires, the router also rips up nets that it was not asked to
+   route, and it stopped with DRT-1231 on a pin of such a net, which has no access
+   points (``runs/016-eco1.rst``). A violation that remains after 20 passes sends nets
+   to the next round (exit status 3): a held net that the violation names, or, for a
+   violation between routed nets only, the held nets with shapes within half a micron
+   of it on its layer and the layers next to it, clock nets excepted. Each round starts
+   from the placed DEF again with those nets routed as well, at most five rounds.
+#. ``flow/eco1_splice.py`` reads the placed database, writes the routed wiring of each
+   changed net into it with the wire encoder (as the DEF reader does), and checks that
+   no net with two pins or more is left without wires. It then runs the release
+   route stage's closing steps: antenna check, fill, supplies, placement check.
 #. The release flow's post-route repair (extraction in a session of its own, timing of
    every mode, swaps for hold below ``ECO_HOLD_MARGIN``, repair only where something
    fails) and final stage run on the ECO's database with ``FLOW=build/eco1``.

@@ -147,7 +147,7 @@ is the sign-off result and its figures, not the routed database's bits.
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models of the message protocol and the context-bank pipeline (`make model`) |
 | `constraints/` | SDC by mode (`func`, `mbist`, `shift`), arranged by clock and interface |
-| `flow/` | the Tcl flow driven by `make`: synthesis, floorplan, scan, placement, stitching, clock tree, global and detailed routing, post-route repair, final, views, and the ECO 1 stage (`eco1_cones.py`, `eco1_place.tcl`, `eco1_route.tcl`) |
+| `flow/` | the Tcl flow driven by `make`: synthesis, floorplan, scan, placement, stitching, clock tree, global and detailed routing, post-route repair, final, views, and the ECO 1 stage (`eco1_cones.py`, `eco1_place.tcl`, `eco1_route.py`, `eco1_splice.py`, `eco1_wires.py`) |
 | `eco/eco1/` | ECO 1's RTL and bench patches and its design description, which name the patched copies under `build/eco1/src` |
 | `scripts/` | pin order, outline at freeze, floorplan check, GDS stream, reports, and the project's own checks (four-state reset, SLVT share, chains, scan shift, utilization, clock transition, pin order) |
 | `signoff/` | the sign-off configurations of release 1.0 (`wqe_engine.toml`) and of ECO 1 (`wqe_engine_eco1.toml`), the specification's locked limits and the pending list |
