@@ -390,25 +390,15 @@ $(ECO1)/cones/cones.tcl: $(ECO1)/cones/inputs.sha
 # new cells in free sites with every start cell locked, incremental global route;
 # detailed routing of the changed nets in a scratch session that holds every other
 # net's wires as special wiring; then their wiring spliced into the placed database
-ECO1_ROUTE_SCRIPTS := flow/eco1_place.tcl flow/eco1_route.py flow/eco1_splice.py flow/eco1_wires.py
+ECO1_ROUTE_SCRIPTS := flow/eco1_place.tcl flow/eco1_route.sh flow/eco1_route.py flow/eco1_splice.py flow/eco1_check.py flow/eco1_wires.py
 $(ECO1)/route/inputs.sha: $(ECO1)/cones/cones.tcl $(FLOW)/final/wqe_engine.odb $(ECO1_ROUTE_SCRIPTS) $(SETTINGS) FORCE
 	$(call stamp)
 
 $(ECO1)/route/wqe_engine.odb: $(ECO1)/route/inputs.sha
 	@echo "eco1: placement and global route, log in $(@D)/place.log"
 	@ECO1_RELEASE_DB=$(FLOW)/final/wqe_engine.odb $(OPENROAD) flow/eco1_place.tcl 2>&1 | tee $(@D)/place.log | { grep -E "^(eco1|check|time|Error)|ERROR" || true; }
-	@rm -f $(@D)/released.txt
-	@for round in 1 2 3 4 5; do \
-	  echo "eco1: detailed route of the changed nets, round $$round, log in $(@D)/route$$round.log"; \
-	  THREADS=$(THREADS) LD_PRELOAD=libjemalloc.so.2 /usr/bin/time -f "time: %e s, peak %M kB" \
-	    openroad -python -no_splash -exit flow/eco1_route.py > $(@D)/route$$round.log 2>&1; status=$$?; \
-	  grep -E "^(eco1|time|Error)|ERROR|DRT-0199|Traceback" $(@D)/route$$round.log; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ] || [ $$round -eq 5 ]; then exit 1; fi; \
-	done
-	@echo "eco1: splice, log in $(@D)/splice.log"
-	@/usr/bin/time -f "time: %e s, peak %M kB" \
-	  openroad -python -no_splash -exit flow/eco1_splice.py 2>&1 | tee $(@D)/splice.log | { grep -E "^(eco1|check|cells|time|Error)|ERROR|Traceback" || true; }
+	@rm -f $(@D)/released.txt $(@D)/guards.txt
+	@ECO1=$(ECO1) THREADS=$(THREADS) sh flow/eco1_route.sh
 
 # the post-route repair and the final stage of the release flow, on the ECO database
 $(ECO1)/eco/inputs.sha: $(ECO1)/route/wqe_engine.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl $(SETTINGS) $(SDC) FORCE

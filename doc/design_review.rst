@@ -187,24 +187,27 @@ was found correct. The faults are of the layout and of the specification's wordi
        (sum of four drops, 17-bit add, saturation, clear) and misses setup by 52.4 ps,
        where release 1.0 had +146 ps on the same endpoint.
      - serious
-     - Size the copied cone ahead of routing (``flow/eco1_place.tcl``, +28.7 ps at
-       placement parasitics). Open until a routed layout meets it.
-     - signoff slack, run 016 (fails, in ``signoff/pending``)
+     - Size the copied cone ahead of routing with a 50 ps margin
+       (``flow/eco1_place.tcl``). Met on run 017's layout: the cone is no longer among
+       the worst paths (worst setup +41.1 ps at SS).
+     - signoff slack, run 017 (passes)
    * - E2
      - 22 pins over the 320 ps slew limit at SS, on the register-port address nets in
        ``clk_reg`` that the new ID read logic loads: ``u_control.access_addr[1]`` drives
        28.8 fF at 373 ps, and a decode net went from 9 to 14 loads.
      - serious
-     - Buffer or upsize the loaded nets. The sizing of new cells alone does not reach
-       them, since the start cells are kept as they are. Open.
-     - signoff electrical, run 016 (fails, in ``signoff/pending``)
+     - A buffer beside the driver before the new loads of each start-cell net that
+       reads over 300 ps at placement parasitics (six nets, ``flow/eco1_place.tcl``).
+       Met on run 017's layout: no pin over, worst 315.3 ps.
+     - signoff electrical, run 017 (passes)
    * - E3
      - The output path from the core reset to ``seg_valid``, release 1.0's logic, misses
        setup by 42.4 ps after the ECO rerouted every net on fresh guides.
      - serious
-     - Keep release 1.0's guides for the unchanged nets (``flow/eco1_place.tcl``), and
-       route only the changed nets once the router allows it. Open.
-     - signoff slack, run 016 (fails, in ``signoff/pending``)
+     - Route only the changed nets, every other net keeping release 1.0's wires
+       (``flow/eco1_route.py``), with the core reset's new loads buffered beside its
+       flop. Met on run 017's layout; the path is no longer among the worst.
+     - signoff slack, run 017 (passes)
    * - E4
      - A clear made before a core reset, then a live-epoch beat for a tag that is not
        outstanding during the sweep: CPL_UNEXPECTED reads 1, where the clear-and-reset

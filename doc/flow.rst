@@ -248,13 +248,25 @@ The stage runs in these steps, each with its log in its own folder:
    route, and it stopped with DRT-1231 on a pin of such a net, which has no access
    points (``runs/016-eco1.rst``). A violation that remains after 20 passes sends nets
    to the next round (exit status 3): a held net that the violation names, or, for a
-   violation between routed nets only, the held nets with shapes within half a micron
-   of it on its layer and the layers next to it, clock nets excepted. Each round starts
+   violation between routed nets only or against a clock net, the held nets with
+   shapes within half a micron of it on its layer and the layers next to it, clock
+   nets excepted. Each round starts
    from the placed DEF again with those nets routed as well, at most five rounds.
 #. ``flow/eco1_splice.py`` reads the placed database, writes the routed wiring of each
-   changed net into it with the wire encoder (as the DEF reader does), and checks that
-   no net with two pins or more is left without wires. It then runs the release
-   route stage's closing steps: antenna check, fill, supplies, placement check.
+   changed net (and of each held net routed again) into it with the wire encoder, as
+   the DEF reader does, and checks that no net with two pins or more is left without
+   wires. It then runs the release route stage's closing steps: antenna check, fill,
+   supplies, placement check.
+#. ``flow/eco1_check.py`` runs the router's own check (``drt::check_drc``) on the
+   spliced database, where every net is regular wiring again. The router's
+   corner-spacing check does not see special wiring, so a route among held wires can
+   leave corner spacings under 20 nm that it never reported (105 in run 017's first
+   pass). For each marker between a routed and a held net the check writes a guard, a
+   special box of the held net over the marker, and the stage routes again with the
+   guards; a marker by a clock net gets no guard and is left to sign-off. Markers
+   between held nets alone are release 1.0's wires as the checker reads them back.
+   ``flow/eco1_route.sh`` runs the rounds, the splice and the check, at most three
+   passes.
 #. The release flow's post-route repair (extraction in a session of its own, timing of
    every mode, swaps for hold below ``ECO_HOLD_MARGIN``, repair only where something
    fails) and final stage run on the ECO's database with ``FLOW=build/eco1``.

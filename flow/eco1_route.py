@@ -93,6 +93,29 @@ for net in block.getNets():
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
+dbu = block.getDbUnitsPerMicron()
+# Guards from flow/eco1_check.py: a special box of a held net over a spot where an
+# earlier route broke a rule that the router does not check against special wiring.
+guards = 0
+if os.path.exists(build + "/guards.txt"):
+    with open(build + "/guards.txt") as channel:
+        for line in channel:
+            if not line.strip():
+                continue
+            name, layer_name, x1, y1, x2, y2 = line.split()
+            net = block.findNet(name)
+            if net is None:
+                raise RuntimeError(f"guard on a missing net {name}")
+            if not net.isSpecial() or net.getSigType() == "CLOCK":
+                continue
+            # the marker's box, one nanometre larger all round, since a marker can
+            # be a line or a point, and the router stops on a box without area
+            grow = dbu // 1000
+            swires = list(net.getSWires())
+            odb.dbSBox_create(swires[0], dbtech.findLayer(layer_name), int(x1) - grow, int(y1) - grow,
+                              int(x2) + grow, int(y2) + grow, "NONE")
+            guards += 1
+print(f"eco1: {guards} guards on held nets")
 routable = [net for net in free if net.getITermCount() + net.getBTermCount() > 1]
 print(f"eco1: {held} nets held as special wiring ({boxes} shapes), {len(routable)} nets to route "
       f"({time.time() - start:.0f} s)")
@@ -115,8 +138,9 @@ if violations:
     # net to the next round (exit status 3), which routes it again with the changed
     # nets, every one of them unrouted so that each has pin access. A violation between
     # routed nets only, which the router could not clear among the held wires around
-    # it, sends the held nets with shapes within half a micron of it, on its layer and
-    # the layers next to it. Clock nets stay held: the clock tree keeps its wires.
+    # it, or against a held clock net, sends the held nets with shapes within half a
+    # micron of it, on its layer and the layers next to it. Clock nets stay held: the
+    # clock tree keeps its wires.
     dbu = block.getDbUnitsPerMicron()
     entries = re.findall(r"^\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)",
                          report, re.M)
@@ -125,7 +149,8 @@ if violations:
     held_names = set()
     for sources, *box, layer_name in entries:
         found = {source[4:] for source in sources.split()
-                 if source.startswith("net:") and source[4:] in held_boxes}
+                 if source.startswith("net:") and source[4:] in held_boxes
+                 and block.findNet(source[4:]).getSigType() != "CLOCK"}
         if not found:
             layer = dbtech.findLayer(layer_name)
             if layer.getType() == "ROUTING":

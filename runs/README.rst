@@ -159,6 +159,9 @@ Other records:
 * ``016-eco1.rst`` gives ECO 1 on release 1.0's final database: the cone, its placement,
   the detailed-route attempts and why only a full reroute finished, timing before and
   after, the sign-off run and what stays open.
+* ``017-eco1.rst`` gives ECO 1 with only the changed nets routed: buffers beside the
+  drivers, the scratch routing session and splice, the router's check and guarded
+  passes, and the sign-off of the first pass's layout.
 * ``009-mutants.rst`` gives the mutant and coverage runs and the tests they led to.
 * ``012-hold-correlation.rst`` measures the hold slack that extraction takes off the
   global-route estimate on run 011's databases, from which the 16 ps hold margin of
@@ -166,4 +169,6 @@ Other records:
 * ``signoff.csv`` holds the main figures that the sign-off command's ``record`` check
   compares against: those of run 014, with the slack figures renewed on run 015's build
   by ``signoff run --only slack --record``. Every other figure of run 015 equals run
-  014's, apart from the simulator's run time.
+  014's, apart from the simulator's run time. The rows named ``wqe_engine-eco1`` are
+  ECO 1's, written by ``signoff run signoff/wqe_engine_eco1.toml --record`` on run
+  017's first-pass layout.

@@ -26,44 +26,43 @@ the signed-off layout, and this commit still builds it unchanged.
 | release | design | how to build | sign-off |
 |---|---|---|---|
 | 1.0 | `rtl/`, `tb/`, `models/`, `constraints/`, `design.json`, frozen | `make final views`, then `signoff run signoff/wqe_engine.toml` | SIGNOFF PASS with the release bars (run 015, and again on this commit's build) |
-| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | not signed off (run 016): setup and slew misses, and the change's routing is not held to its bound |
+| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | not signed off (run 017): 24 checks pass, timing, slew, views, frozen layout and the change's bounds among them; DRC and routing fail on corner spacings between rerouted and held wires |
 
 `make signoff` builds release 1.0 and then ECO 1 from a clean clone, and runs both
 sign-off configurations and the project's own checks on both databases
-(`make check-own`, `make check-own-eco1`). `make check-own-eco1` passes on release 1.1's
-routed layout of run 016.
+(`make check-own`, `make check-own-eco1`).
 
 ## Targets and results
 
 Release 1.0's figures come from the release run 015 (`runs/015-release.rst`) of commit
 9ff427f, whose design, constraints and flow this commit keeps. `signoff run
 signoff/wqe_engine.toml --release` on this commit's build gave SIGNOFF PASS again, with
-the same figures. Release 1.1's figures come from run 016 (`runs/016-eco1.rst`), the
-ECO stage on release 1.0's final database, and from `signoff run
-signoff/wqe_engine_eco1.toml` on its layout. That layout was routed by the stage as it
-stood before this commit added the sizing of the new cells and kept release 1.0's
-guides for the unchanged nets (the record gives both versions). The macros' Liberty is
-typical only, so every timing and power figure that involves them is an estimate.
+the same figures. Release 1.1's figures come from run 017 (`runs/017-eco1.rst`): the ECO
+stage's first routing pass (made by the stage of commit 514ed97) on release 1.0's final database, which routed only the
+changed nets, and `signoff run signoff/wqe_engine_eco1.toml --record` on its layout.
+The stage as committed adds a check and guarded passes after that first pass (the
+record says how far they got). The macros' Liberty is typical only, so every timing
+and power figure that involves them is an estimate.
 
-| target | specification | release 1.0 (run 015) | release 1.1 (run 016) | where |
+| target | specification | release 1.0 (run 015) | release 1.1 (run 017) | where |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | **missed**: WNS -52.4 ps at SS in func and mbist (DB_DROPPED cone), output `seg_valid` -42.4 ps; TT +77.2, FF +148.1; shift +912.1 ps | signoff slack |
-| hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +10.9 ps SS, +9.7 TT, +4.7 FF (met, below the 6 ps kept for the top) | signoff slack |
-| port registers | within 30 ps of the mean clock arrival | 27.8 ps | 29.2 ps | signoff clocks |
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | WNS +41.1 ps at SS in func and mbist (TT +144.3, FF +193.7); shift +913.8 ps | signoff slack |
+| hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +15.7 ps SS, +13.2 TT, +8.2 FF | signoff slack |
+| port registers | within 30 ps of the mean clock arrival | 27.8 ps | 27.1 ps | signoff clocks |
 | clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF | 69.9 ps at SS, 67.1 TT, 67.1 FF | `make check-clock-slew` |
-| slew, load | Liberty's limits | no pin over | **22 pins over 320 ps at SS**, worst 390.4 ps, on register-port address nets that the new ID logic loads | signoff electrical |
+| slew, load | Liberty's limits | no pin over | no pin over; worst 315.3 ps at SS (limit 320) | signoff electrical |
 | segment bus rate | at least 900 beats per 1,000 cycles | 971 (workload run), 982 interleaved | 971, 982 | bench |
 | context bank rate | at least 490 RMWs per 1,000 cycles on a saturated bank | 500 | 500 | bench |
 | pool read to segment pins | at most 7 cycles (first beat 6) | 7 and 6, held by RTL assertions | the same | bench |
 | MBIST | every macro at 1.0 GHz, failing bit against its own macro | all 17 macros; 2,561 cycles on the RTL and both netlists | the same | bench, gatesim |
 | counters and ID (ECO 1) | a write clears a counter, no event lost, ID 0x5751_0002 | (revision 1) | 12 of 12 runs pass on the patched RTL and both netlists; every run fails on release 1.0's RTL | bench, gatesim |
 | equivalence | final netlist equal to the synthesized one and to the RTL | pass | pass: 15,433 registers and 411 outputs proved | signoff equiv, rtl |
-| cells | about 50,000, ceiling 100,000 | 52,749 after synthesis, 72,322 placed | 52,536 after resynthesis; 295 added, 236 removed | signoff size, frozen |
-| frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.0 | (start) | all kept; 236 removed cells listed | signoff frozen |
-| change size | bounds from the cone: cells added at most 328, nets rerouted at most 938 | (start) | 295 cells added; **27,806 nets rerouted** | signoff goals |
+| cells | about 50,000, ceiling 100,000 | 52,749 after synthesis, 72,322 placed | 52,536 after resynthesis; 301 added (295 of the cone, 6 buffers), 236 removed, 20 new cells sized | signoff size, frozen |
+| frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.0 | (start) | all kept; 236 removed cells listed; 71,881 nets keep their wires | signoff frozen |
+| change size | bounds from the cone: cells added at most 328, nets rerouted at most 938 | (start) | 301 cells added, 745 nets rerouted | signoff goals |
 | outline | die_area_um2 at most 46,540 | 46,537 | 46,537 | signoff goals |
 | utilization | 53% at RTL freeze | 52.8% after the clock tree, 53.6% final | 53.6% final (cells 11,728 um2) | `make check-util` |
-| routing | no overflow, no DRC | 0 router violations, DRC 0 on the deck's windows | 0 router violations, 0 opens and shorts, DRC 0 on the deck's windows | signoff routing, drc |
+| routing | no overflow, no DRC | 0 router violations, DRC 0 on the deck's windows | **104 corner spacings** (M2 25, M3 79) between rerouted and held wires; DRC **39 corner-to-corner markers** (M2.S.6, M3.S.6) on the deck's windows; 0 opens and shorts | signoff routing, drc |
 | LVS | clean | pass | pass | signoff lvs |
 | static IR drop | at most 3% per rail | 1.38% (9.7 mV) at 105.9 mW | 1.38% (9.68 mV) at 105.9 mW | signoff ir, power |
 | SLVT share | at most 32% of cells | 0.2% | 0.2% | `make check-slvt` |
@@ -94,28 +93,28 @@ release 1.0's RTL, and the default and `--seed 2` mutant draws catch 30 of 30 an
 20 (`doc/verification.rst`). The ECO stage (`make eco1`, `doc/flow.rst`) proves which
 registers changed (66 of 17,522 endpoints, by Yosys), copies their cones into release
 1.0's final database (295 cells added, 236 removed, the resynthesized cone being 328
-gates), places the new cells in free sites with every start cell locked, and routes
-clean. `[frozen]` passes on ports, pins, pin order, outline, clock tree and placement.
+gates), buffers six start-cell nets that the new logic slowed, places the new cells in
+free sites with every start cell locked, and routes only the changed nets while every
+other net keeps release 1.0's wires. On run 017's layout the ECO's sign-off passes
+timing at SS, TT and FF in every mode (setup +41.1 ps, hold +8.2 ps), slew and load,
+`frozen` (ports, pins, pin order, outline, clock tree, placement), the change's bounds
+(301 cells added, 745 nets rerouted), LVS, equivalence and IR drop; its LEF equals
+`views/wqe_engine.lef`, its Liberty and SDC views are committed under `views/eco1/`,
+and `make check-own-eco1` passes.
 
 Open:
-- ECO 1 is not signed off (run 016). The routed layout misses setup at SS by 52.4 ps on
-  the DB_DROPPED cone, copied as synthesized in gates of the smallest drive, and by
-  42.4 ps on the path from the core reset to `seg_valid`, release 1.0's logic with new
-  wires. It has 22 pins over the slew limit, on register-port address nets in `clk_reg`
-  that the new ID read logic loads more heavily (`doc/design_review.rst`, E2).
-- Routing only the changed nets does not finish on this block: the detailed router
-  stopped twice with DRT-1231 on a pin of a net that the patch does not touch, once it
-  ripped that net up. The stage therefore routes every net again on kept guides, and
-  `nets_rerouted` is 27,806 against the bound of 938 derived from the cone
-  (`signoff/pending`). For the same reason the routing path of the post-route repair
-  (delay cells and routing of the changed nets) stays unproven; it also stops in
-  `repair_design` with RSZ-0074 on routed databases.
-- The stage now sizes the new cells ahead of routing (DB_DROPPED path +28.7 ps at
-  placement parasitics) and keeps release 1.0's guides for the unchanged nets, so that
-  the detailed route can follow release 1.0's wires. That version has not yet been
-  routed and judged.
-- The ECO's hand-off views are not committed, since its layout is not signed off. Its
-  LEF is compared with `views/wqe_engine.lef` by `make eco1-views`.
+- ECO 1 is not signed off (run 017): 104 corner spacings under 20 nm on M2 and M3
+  between rerouted and held wires (`routing`; 39 in the deck's windows, `drc`). The
+  detailed router holds the unchanged nets as special wiring and does not check
+  corner spacing against it. The stage's check (`flow/eco1_check.py`) finds them with
+  the router's own checker and routes again with guards over them: 105 fell to 38 in
+  the second pass, and the 8 beside clock nets get no guard. The README's release 1.1
+  figures are those of the first pass's layout.
+- The post-route repair's own routing path (delay cells, then routing the changed
+  nets on the whole database, `flow/eco_route.tcl`) stays unproven: it stops in
+  `repair_design` with RSZ-0074 on routed databases, and it routes on the whole
+  database, where the router stopped with DRT-1231 in run 016. ECO 1 needed no
+  post-route repair.
 - Repeatability across machines: see below.
 - Mutant draw `--seed 4` on release 1.0 leaves 2 survivors (29 of 30 and 19 of 20
   caught), for which no port-visible test was found (`runs/009-mutants.rst`).
