@@ -160,6 +160,33 @@ nets, with no guard, left to sign-off::
 Pass 3
 ------
 
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - guards read
+     - violations after each pass of the router
+     - end
+   * - 8
+     - 526
+     - 125
+     - 883, 148, 114, 16, 10, 10, 7, ..., 6
+     - 4 held nets next round; 620 s
+   * - 9
+     - 530
+     - 118
+     - 825, 109, 89, 8, 8, 0
+     - 429 s, 12.6 GB
+
+The splice wrote 530 nets (55 held nets routed again). The check (165 s) found 27
+corner spacings between routed and held nets, down from 38 and 105: 9 of them by
+clock nets, which get no guard. The shell that ran the pass was the one started
+before its script learned to end there, so it stopped with exit status 1 where the
+committed ``flow/eco1_route.sh`` ends with status 0 and hands the database on. The
+database was then taken through ``make eco1 eco1-views`` and sign-off as the stage
+does.
+
 PASS3
 
 Sign-off of pass 1's layout
@@ -234,21 +261,41 @@ What failed::
 resynthesized netlist and the patched RTL, SLVT share, 20 chains, scan shift,
 utilization, clock transition and pins.
 
+Sign-off of pass 3's layout
+---------------------------
+
+``make eco1 eco1-views`` took pass 3's database on: the post-route repair found
+nothing to repair (setup +41.0 ps, hold +8.2 ps, no slew miss), 71,862 nets keep their
+wires (227 changed, 301 added, 236 removed), and the LEF equals
+``views/wqe_engine.lef``; the Liberty and SDC views came out equal to pass 1's.
+``signoff run signoff/wqe_engine_eco1.toml`` (21 minutes)::
+
+   SIGNOFF OPEN wqe_engine-eco1 (not signed off): 29 passed; open: routing, drc
+   OPEN  drc      fail rule/M3.S.6: 10 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+   OPEN  routing  fail rules/Corner_Spacing/M2: 4, rules/Corner_Spacing/M3: 23
+
+Setup +41.0 ps at SS in func and mbist (TT +144.5, FF +193.8; shift +913.8, +940.2,
++953.7), hold +15.8, +13.2 and +8.2 ps at SS, TT and FF, no slew miss (worst
+315.3 ps), port registers of ``clk_core`` within 27.4 ps, IR drop 1.38%, ``frozen`` 7 of
+7 with nets_rerouted 763 and cells_added 301, and ``record`` 20 of 20 against the
+first pass's figures. ``make check-own-eco1`` passes on this layout too.
+
 What is open
 ------------
 
-* ECO 1 is not signed off. Corner spacings under 20 nm between rerouted and held wires
-  fail ``drc`` and ``routing``. The router does not see them while the held nets are
-  special wiring; the guards of the check reduce them (105 to 38 after pass 2), and
-  those by clock nets get no guard.
-* Release 1.1's figures in the README are those of pass 1's layout; a later pass's
-  layout changes only the routing of the changed nets and of the held nets named by
-  the rounds.
+* ECO 1 is not signed off: 27 corner spacings under 20 nm between rerouted and held
+  wires remain (``routing``; 10 in the deck's windows, ``drc``), 9 of them beside
+  clock nets, which get no guard. The router does not check corner spacing against
+  special wiring; the guards cleared 105 to 27 in three passes. Not tried: guards on
+  clock nets that keep a pin's access free, more passes, and routing the held clock
+  leaf nets again.
+* The stage's three passes ran partly by hand (above); a clean ``make eco1`` of the
+  committed scripts was not run in this record.
 * The macros' timing views are typical only, so the slack figures are estimates.
 
 Files
 -----
 
 The stage's logs are in ``build/eco1/route/`` (``place.log``, ``route1.log`` to
-``route8.log``, ``splice.log``, ``splice2.log``, ``check1.log``, ``check2.log``,
-``released.txt``, ``guards.txt``), the sign-off run's in ``build/signoff/eco1/``.
+``route9.log``, ``splice.log``, ``splice2.log``, ``splice3.log``, ``check1.log`` to ``check3.log``,
+``released.txt``, ``guards.txt``), the sign-off runs' in ``build/signoff/eco1/`` (pass 1) and ``build/signoff/eco1p3/`` (pass 3).

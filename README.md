@@ -26,7 +26,7 @@ the signed-off layout, and this commit still builds it unchanged.
 | release | design | how to build | sign-off |
 |---|---|---|---|
 | 1.0 | `rtl/`, `tb/`, `models/`, `constraints/`, `design.json`, frozen | `make final views`, then `signoff run signoff/wqe_engine.toml` | SIGNOFF PASS with the release bars (run 015, and again on this commit's build) |
-| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | not signed off (run 017): 24 checks pass, timing, slew, views, frozen layout and the change's bounds among them; DRC and routing fail on corner spacings between rerouted and held wires |
+| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | not signed off (run 017): SIGNOFF OPEN, 29 checks pass, timing, slew, views, frozen layout and the change's bounds among them; `drc` and `routing` stay open on corner spacings between rerouted and held wires |
 
 `make signoff` builds release 1.0 and then ECO 1 from a clean clone, and runs both
 sign-off configurations and the project's own checks on both databases
@@ -38,17 +38,18 @@ Release 1.0's figures come from the release run 015 (`runs/015-release.rst`) of 
 9ff427f, whose design, constraints and flow this commit keeps. `signoff run
 signoff/wqe_engine.toml --release` on this commit's build gave SIGNOFF PASS again, with
 the same figures. Release 1.1's figures come from run 017 (`runs/017-eco1.rst`): the ECO
-stage's first routing pass (made by the stage of commit 514ed97) on release 1.0's final database, which routed only the
-changed nets, and `signoff run signoff/wqe_engine_eco1.toml --record` on its layout.
-The stage as committed adds a check and guarded passes after that first pass (the
-record says how far they got). The macros' Liberty is typical only, so every timing
-and power figure that involves them is an estimate.
+stage of commit 7e72a6d on release 1.0's final database, which routes only the changed
+nets, in three passes (the second and third run by hand from the first, as the record
+says), and `signoff run signoff/wqe_engine_eco1.toml` on the third
+pass's layout (its figures are within 2% of those that `--record` wrote for the first
+pass). The macros' Liberty is typical only, so every timing and power figure that
+involves them is an estimate.
 
 | target | specification | release 1.0 (run 015) | release 1.1 (run 017) | where |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | WNS +41.1 ps at SS in func and mbist (TT +144.3, FF +193.7); shift +913.8 ps | signoff slack |
-| hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +15.7 ps SS, +13.2 TT, +8.2 FF | signoff slack |
-| port registers | within 30 ps of the mean clock arrival | 27.8 ps | 27.1 ps | signoff clocks |
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | WNS +41.0 ps at SS in func and mbist (TT +144.5, FF +193.8); shift +913.8 ps | signoff slack |
+| hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +15.8 ps SS, +13.2 TT, +8.2 FF | signoff slack |
+| port registers | within 30 ps of the mean clock arrival | 27.8 ps | 27.4 ps | signoff clocks |
 | clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF | 69.9 ps at SS, 67.1 TT, 67.1 FF | `make check-clock-slew` |
 | slew, load | Liberty's limits | no pin over | no pin over; worst 315.3 ps at SS (limit 320) | signoff electrical |
 | segment bus rate | at least 900 beats per 1,000 cycles | 971 (workload run), 982 interleaved | 971, 982 | bench |
@@ -58,11 +59,11 @@ and power figure that involves them is an estimate.
 | counters and ID (ECO 1) | a write clears a counter, no event lost, ID 0x5751_0002 | (revision 1) | 12 of 12 runs pass on the patched RTL and both netlists; every run fails on release 1.0's RTL | bench, gatesim |
 | equivalence | final netlist equal to the synthesized one and to the RTL | pass | pass: 15,433 registers and 411 outputs proved | signoff equiv, rtl |
 | cells | about 50,000, ceiling 100,000 | 52,749 after synthesis, 72,322 placed | 52,536 after resynthesis; 301 added (295 of the cone, 6 buffers), 236 removed, 20 new cells sized | signoff size, frozen |
-| frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.0 | (start) | all kept; 236 removed cells listed; 71,881 nets keep their wires | signoff frozen |
-| change size | bounds from the cone: cells added at most 328, nets rerouted at most 938 | (start) | 301 cells added, 745 nets rerouted | signoff goals |
+| frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.0 | (start) | all kept; 236 removed cells listed; 71,862 nets keep their wires | signoff frozen |
+| change size | bounds from the cone: cells added at most 328, nets rerouted at most 938 | (start) | 301 cells added, 763 nets rerouted | signoff goals |
 | outline | die_area_um2 at most 46,540 | 46,537 | 46,537 | signoff goals |
 | utilization | 53% at RTL freeze | 52.8% after the clock tree, 53.6% final | 53.6% final (cells 11,728 um2) | `make check-util` |
-| routing | no overflow, no DRC | 0 router violations, DRC 0 on the deck's windows | **104 corner spacings** (M2 25, M3 79) between rerouted and held wires; DRC **39 corner-to-corner markers** (M2.S.6, M3.S.6) on the deck's windows; 0 opens and shorts | signoff routing, drc |
+| routing | no overflow, no DRC | 0 router violations, DRC 0 on the deck's windows | **27 corner spacings** (M2 4, M3 23) between rerouted and held wires, 104 after the first pass; DRC **10 corner-to-corner markers** (M3.S.6) on the deck's windows; 0 opens and shorts | signoff routing, drc |
 | LVS | clean | pass | pass | signoff lvs |
 | static IR drop | at most 3% per rail | 1.38% (9.7 mV) at 105.9 mW | 1.38% (9.68 mV) at 105.9 mW | signoff ir, power |
 | SLVT share | at most 32% of cells | 0.2% | 0.2% | `make check-slvt` |
@@ -96,20 +97,20 @@ registers changed (66 of 17,522 endpoints, by Yosys), copies their cones into re
 gates), buffers six start-cell nets that the new logic slowed, places the new cells in
 free sites with every start cell locked, and routes only the changed nets while every
 other net keeps release 1.0's wires. On run 017's layout the ECO's sign-off passes
-timing at SS, TT and FF in every mode (setup +41.1 ps, hold +8.2 ps), slew and load,
+timing at SS, TT and FF in every mode (setup +41.0 ps, hold +8.2 ps), slew and load,
 `frozen` (ports, pins, pin order, outline, clock tree, placement), the change's bounds
-(301 cells added, 745 nets rerouted), LVS, equivalence and IR drop; its LEF equals
-`views/wqe_engine.lef`, its Liberty and SDC views are committed under `views/eco1/`,
-and `make check-own-eco1` passes.
+(301 cells added, 763 nets rerouted), LVS, equivalence, IR drop and the record; its LEF
+equals `views/wqe_engine.lef`, its Liberty and SDC views are committed under
+`views/eco1/`, and `make check-own-eco1` passes.
 
 Open:
-- ECO 1 is not signed off (run 017): 104 corner spacings under 20 nm on M2 and M3
-  between rerouted and held wires (`routing`; 39 in the deck's windows, `drc`). The
-  detailed router holds the unchanged nets as special wiring and does not check
-  corner spacing against it. The stage's check (`flow/eco1_check.py`) finds them with
-  the router's own checker and routes again with guards over them: 105 fell to 38 in
-  the second pass, and the 8 beside clock nets get no guard. The README's release 1.1
-  figures are those of the first pass's layout.
+- ECO 1 is not signed off (run 017, SIGNOFF OPEN): 27 corner spacings under 20 nm on
+  M2 and M3 between rerouted and held wires (`routing`; 10 in the deck's windows,
+  `drc`). The detailed router holds the unchanged nets as special wiring and does not
+  check corner spacing against it. The stage's check (`flow/eco1_check.py`) finds them
+  with the router's own checker and routes again with guards over them: 105 after the
+  first pass, 38 after the second, 27 after the third, 9 of them beside clock nets,
+  which get no guard.
 - The post-route repair's own routing path (delay cells, then routing the changed
   nets on the whole database, `flow/eco_route.tcl`) stays unproven: it stops in
   `repair_design` with RSZ-0074 on routed databases, and it routes on the whole
