@@ -397,7 +397,7 @@ $(ECO1)/route/inputs.sha: $(ECO1)/cones/cones.tcl $(FLOW)/final/wqe_engine.odb $
 $(ECO1)/route/wqe_engine.odb: $(ECO1)/route/inputs.sha
 	@echo "eco1: placement and global route, log in $(@D)/place.log"
 	@ECO1_RELEASE_DB=$(FLOW)/final/wqe_engine.odb $(OPENROAD) flow/eco1_place.tcl 2>&1 | tee $(@D)/place.log | { grep -E "^(eco1|check|time|Error)|ERROR" || true; }
-	@rm -f $(@D)/released.txt $(@D)/guards.txt
+	@rm -f $(@D)/released.txt $(@D)/guards.txt $(@D)/rerouted.txt $(@D)/latest.txt $(@D)/pass*.odb $(@D)/pass*.def
 	@ECO1=$(ECO1) THREADS=$(THREADS) sh flow/eco1_route.sh
 
 # the post-route repair and the final stage of the release flow, on the ECO database

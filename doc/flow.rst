@@ -240,33 +240,43 @@ The stage runs in these steps, each with its log in its own folder:
    (``repair_timing`` without buffering), legalizes the resized cells the same way, and
    writes the placed database, its DEF and the global-route guides.
 #. ``flow/eco1_route.py`` routes the changed nets in a scratch session read from the
-   placed DEF. Every net that kept its wires becomes a special net whose special wiring
-   is the shapes of those wires (``flow/eco1_wires.py`` reads the DEF's regular wiring:
-   segments extended by half their width, vias at their points, patches), so that the
-   detailed router treats them as fixed and routes only the changed nets. Given the
-   whole block with its wires, the router also rips up nets that it was not asked to
-   route, and it stopped with DRT-1231 on a pin of such a net, which has no access
-   points (``runs/016-eco1.rst``). A violation that remains after 20 passes sends nets
-   to the next round (exit status 3): a held net that the violation names, or, for a
-   violation between routed nets only or against a clock net, the held nets with
-   shapes within half a micron of it on its layer and the layers next to it, clock
-   nets excepted. Each round starts
-   from the placed DEF again with those nets routed as well, at most five rounds.
-#. ``flow/eco1_splice.py`` reads the placed database, writes the routed wiring of each
-   changed net (and of each held net routed again) into it with the wire encoder, as
-   the DEF reader does, and checks that no net with two pins or more is left without
-   wires. It then runs the release route stage's closing steps: antenna check, fill,
-   supplies, placement check.
+   pass's base DEF (the placed one in the first pass). Every net that keeps its wires
+   becomes a special net whose special wiring is the shapes of those wires
+   (``flow/eco1_wires.py`` reads the DEF's regular wiring: segments extended by half
+   their width, or by the rule's for a net with a non-default rule, vias at their
+   points, patches), so that the detailed router treats them as fixed and routes only
+   the nets without wires and the released nets. Given the whole block with its wires,
+   the router also rips up nets that it was not asked to route, and it stopped with
+   DRT-1231 on a pin of such a net, which has no access points (``runs/016-eco1.rst``).
+   A violation that remains after 20 passes of the router sends nets to the next round
+   (exit status 3): a held net that the violation names, or, for a violation between
+   routed nets only, the held nets with shapes within half a micron of it on its layer
+   and the layers next to it. Clock nets are released like the others: the clock tree
+   keeps its cells and sinks, not every wire. Each round starts from the pass's base
+   DEF again with those nets routed as well, at most five rounds a pass.
+#. ``flow/eco1_splice.py`` reads the pass's base database, writes the routed wiring of
+   each routed net into it with the wire encoder, as the DEF reader does (a non-default
+   rule's width included), and checks that no net with two pins or more is left
+   without wires. It then runs the release route stage's closing steps: antenna check,
+   fill, supplies, placement check. It writes the pass's database and DEF, which are
+   the next pass's base, and the lists of the nets that the stage has routed so far
+   and in this pass.
 #. ``flow/eco1_check.py`` runs the router's own check (``drt::check_drc``) on the
    spliced database, where every net is regular wiring again. The router's
    corner-spacing check does not see special wiring, so a route among held wires can
    leave corner spacings under 20 nm that it never reported (105 in run 017's first
-   pass). For each marker between a routed and a held net the check writes a guard, a
-   special box of the held net over the marker, and the stage routes again with the
-   guards; a marker by a clock net gets no guard and is left to sign-off. Markers
-   between held nets alone are release 1.0's wires as the checker reads them back.
-   ``flow/eco1_route.sh`` runs the rounds, the splice and the check, at most three
-   passes.
+   pass). For each marker between two nets, one routed by the stage and one held in
+   the last pass, the routed nets of the marker go to the next pass, and each of
+   release 1.0's nets in it gets a guard, a special box of that net over the marker,
+   which the router keeps the new wire clear of; should a guard leave a pin no room,
+   the round's violation against it releases the guarded net and the guard lapses.
+   The next pass routes only those nets and holds every other wire, the earlier
+   passes' too, so that each pass works on fewer nets. Markers on one net alone, on
+   nets of the last pass alone, or on release 1.0's nets alone are counted and not
+   acted on: the last are release 1.0's wires as the checker reads them back.
+   ``flow/eco1_route.sh`` runs the rounds, the splice and the check, at most six
+   passes; the last pass's database goes on whatever its check found, for sign-off to
+   judge.
 #. The release flow's post-route repair (extraction in a session of its own, timing of
    every mode, swaps for hold below ``ECO_HOLD_MARGIN``, repair only where something
    fails) and final stage run on the ECO's database with ``FLOW=build/eco1``.

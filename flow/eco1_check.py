@@ -3,15 +3,22 @@
 #
 # In the scratch session of flow/eco1_route.py the held nets are special wiring, and
 # the router's corner-spacing check does not see special wiring: the first spliced
-# database had 105 corner spacings under 20 nm on M2 and M3, each between a rerouted
-# net and a held one, which the router had not reported. Here drt::check_drc finds
-# them. For each marker between a routed and a held net, a guard (a special box of the
-# held net over the marker) is written to guards.txt, and the stage routes again
-# (exit status 3); the router then keeps the routed net's wire clear of the guard.
-# A marker between a routed net and a clock net gets no guard and is printed: the
-# clock tree keeps its wires. Markers between held nets only, or on routed nets only,
-# are release 1.0's wires as the checker reads them back (runs/016-eco1.rst) and are
-# counted, not acted on.
+# database of run 017 had 105 corner spacings under 20 nm on M2 and M3, each between
+# a rerouted net and a held one, which the router had not reported. Here
+# drt::check_drc finds them. For a marker between two or more nets, one of which the
+# stage has routed and one of which the last pass held:
+# - the nets of the marker that the last pass routed go to the next pass
+#   (released.txt, exit status 3), which routes only such nets and holds every other
+#   wire, the earlier passes' included, so that each pass works on fewer nets (where
+#   the last pass routed none of them, the marker's nets that the stage has routed
+#   go);
+# - each held net of the marker keeps its wires and gets a guard (guards.txt: a
+#   special box of that net over the marker), which the router keeps the new wire
+#   clear of. Should a guard leave a pin no room, the router's violation against it
+#   releases its net in the next round, and the guard lapses.
+# Markers on one net alone, on nets of the last pass only (which the router saw), and
+# on release 1.0's nets only (its wires as the checker reads them back,
+# runs/016-eco1.rst) are counted, not acted on.
 
 import collections
 import os
@@ -30,10 +37,16 @@ build = os.environ["ECO1"] + "/route"
 threads = int(os.environ.get("THREADS", "8"))
 tech = Tech()
 design = Design(tech)
-design.readDb(build + "/wqe_engine.odb")
+design.readDb(os.environ["ECO1_OUT"] + ".odb")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
-routed = set(eco1_wires.read_nets(build + "/changed.def").keys())
+def names_in(path):
+    with open(path) as channel:
+        return {line.strip() for line in channel if line.strip()}
+
+
+rerouted = names_in(build + "/rerouted.txt")
+latest = names_in(build + "/latest.txt")
 
 eco1_wires.tcl(design, "source flow/settings.tcl")
 eco1_wires.tcl(design, "set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]")
@@ -47,40 +60,37 @@ if len(entries) != len(re.findall(r"^violation type:", report, re.M)):
     raise SystemExit("eco1: a marker of the router's check was not parsed")
 
 kinds = collections.Counter()
+release = set()
 guards = []
-by_clock = []
 for kind, sources, *box, layer in entries:
     nets = {source[4:] for source in sources.split() if source.startswith("net:")}
-    new = sorted(name for name in nets if name in routed)
-    held = sorted(name for name in nets if name not in routed)
-    side = "routed and held" if new and held else "routed only" if new else "held only"
-    kinds[(kind, side)] += 1
-    if new and held:
+    if not nets & rerouted:
+        side = "release 1.0's nets only"
+    elif len(nets) < 2:
+        side = "one rerouted net alone"
+    elif nets <= latest:
+        side = "nets of the last pass only"
+    else:
+        side = "a rerouted net and a held one"
+        print(f"eco1: check: {kind} on {layer} at {box[0]} {box[1]}: {' '.join(sorted(nets))}")
+        moved = (nets & latest) or (nets & rerouted)
+        release |= moved
         x1, y1, x2, y2 = (round(float(value) * dbu) for value in box)
-        for name in held:
-            if block.findNet(name).getSigType() == "CLOCK":
-                # A guard on a clock wire left a pin of a routed net no room in pass
-                # 2 of run 017, and the clock tree keeps its wires, so such a marker
-                # is left to sign-off.
-                by_clock.append(f"{name} {layer} {x1} {y1} {x2} {y2} ({' '.join(new)})")
-            else:
+        for name in sorted(nets - moved):
+            # supply nets keep their special wiring and get no guard
+            if not block.findNet(name).isSpecial():
                 guards.append(f"{name} {layer} {x1} {y1} {x2} {y2}")
+    kinds[(kind, side)] += 1
 for (kind, side), count in sorted(kinds.items()):
     print(f"eco1: check: {count} {kind} markers, {side}")
-
-known = set()
-if os.path.exists(build + "/guards.txt"):
-    with open(build + "/guards.txt") as channel:
-        known = {line.strip() for line in channel if line.strip()}
-fresh = sorted(set(guards) - known)
-print(f"eco1: check: {len(guards)} markers between routed and held nets, {len(fresh)} of them new "
-      f"({time.time() - start:.0f} s)")
-for line in by_clock:
-    print(f"eco1: check: marker by a clock net, left to sign-off: {line}")
-if fresh:
-    with open(build + "/guards.txt", "a") as channel:
-        for line in fresh:
-            channel.write(line + "\n")
+clocks = sorted(name for name in set(line.split()[0] for line in guards)
+                if block.findNet(name).getSigType() == "CLOCK")
+print(f"eco1: check: {sum(count for (kind, side), count in kinds.items() if side.startswith('a rerouted'))} markers "
+      f"between a rerouted net and a held one: {len(release)} rerouted nets to route again, {len(guards)} guards "
+      f"on held nets, {len(clocks)} of them clock nets ({time.time() - start:.0f} s)")
+with open(build + "/released.txt", "w") as channel:
+    channel.write("".join(name + "\n" for name in sorted(release)))
+with open(build + "/guards.txt", "a") as channel:
+    channel.write("".join(line + "\n" for line in guards))
+if release:
     sys.exit(3)
-if guards:
-    raise SystemExit("eco1: markers between routed and held nets remain where guards stand")

@@ -2,10 +2,15 @@
 #
 # The detailed router also moves wires of nets that it was not asked to route, and on
 # this block it stopped with DRT-1231 where it ripped up such a net, whose pins have
-# no access points. So the placed database is read here from its DEF, every net that
-# kept its wires is made special with those wires as special wiring, which the router
-# treats as fixed shapes, and only the changed nets are routed. flow/eco1_splice.py
-# then writes their wiring into the placed database.
+# no access points. So the pass's base database is read here from its DEF, every net
+# that keeps its wires is made special with those wires as special wiring, which the
+# router treats as fixed shapes, and only the nets without wires (the changed nets, in
+# the first pass) and the released nets are routed. flow/eco1_splice.py then writes
+# their wiring into the base database.
+#
+# The base (ECO1_BASE, without its extension) is the placed database in the first pass
+# and the spliced database of the pass before in later ones; released.txt then starts
+# with the nets of the markers that flow/eco1_check.py found.
 
 import os
 import re
@@ -29,12 +34,14 @@ for tag in ("L", "R", "SL"):
 for macro in ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"):
     tech.readLef(platform + "/lef/%s.lef" % macro)
 design = Design(tech)
-design.readDef(build + "/placed.def")
+base = os.environ.get("ECO1_BASE", build + "/placed")
+print(f"eco1: base {base}.def")
+design.readDef(base + ".def")
 block = design.getBlock()
 dbtech = block.getTech()
 
-# Nets that an earlier round of this stage found in violations against the new
-# wires are routed again too.
+# Nets that an earlier round of this pass found in violations against the new
+# wires, and the nets of the markers of the pass before, are routed again too.
 released = set()
 if os.path.exists(build + "/released.txt"):
     with open(build + "/released.txt") as channel:
@@ -44,10 +51,10 @@ for name in sorted(released):
     if net is None or net.getWire() is None:
         raise RuntimeError(f"released net {name} is missing or has no wires")
     odb.dbWire_destroy(net.getWire())
-print(f"eco1: {len(released)} nets of earlier rounds' violations routed again")
+print(f"eco1: {len(released)} released nets (earlier rounds' violations, the last check's markers) routed again")
 
 # Hold every other routed net as special wiring with the shapes of its wires.
-wiring = eco1_wires.read_nets(build + "/placed.def")
+wiring = eco1_wires.read_nets(base + ".def")
 held = 0
 boxes = 0
 free = []
@@ -95,7 +102,8 @@ for net in block.getNets():
     held += 1
 dbu = block.getDbUnitsPerMicron()
 # Guards from flow/eco1_check.py: a special box of a held net over a spot where an
-# earlier route broke a rule that the router does not check against special wiring.
+# earlier pass broke a rule that the router does not check against special wiring.
+# A guard of a released net lapses.
 guards = 0
 if os.path.exists(build + "/guards.txt"):
     with open(build + "/guards.txt") as channel:
@@ -106,7 +114,7 @@ if os.path.exists(build + "/guards.txt"):
             net = block.findNet(name)
             if net is None:
                 raise RuntimeError(f"guard on a missing net {name}")
-            if not net.isSpecial() or net.getSigType() == "CLOCK":
+            if not net.isSpecial():
                 continue
             # the marker's box, one nanometre larger all round, since a marker can
             # be a line or a point, and the router stops on a box without area
@@ -138,9 +146,9 @@ if violations:
     # net to the next round (exit status 3), which routes it again with the changed
     # nets, every one of them unrouted so that each has pin access. A violation between
     # routed nets only, which the router could not clear among the held wires around
-    # it, or against a held clock net, sends the held nets with shapes within half a
-    # micron of it, on its layer and the layers next to it. Clock nets stay held: the
-    # clock tree keeps its wires.
+    # it, sends the held nets with shapes within half a micron of it, on its layer and
+    # the layers next to it. Clock nets are released like the others (a non-default
+    # rule goes with them): the clock tree keeps its cells and sinks, not every wire.
     dbu = block.getDbUnitsPerMicron()
     entries = re.findall(r"^\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)",
                          report, re.M)
@@ -149,8 +157,7 @@ if violations:
     held_names = set()
     for sources, *box, layer_name in entries:
         found = {source[4:] for source in sources.split()
-                 if source.startswith("net:") and source[4:] in held_boxes
-                 and block.findNet(source[4:]).getSigType() != "CLOCK"}
+                 if source.startswith("net:") and source[4:] in held_boxes}
         if not found:
             layer = dbtech.findLayer(layer_name)
             if layer.getType() == "ROUTING":
@@ -163,10 +170,7 @@ if violations:
                 if any(a < x2 and c > x1 and b < y2 and d > y1 and lo <= high and hi >= low
                        for a, b, c, d, lo, hi in boxes):
                     found.add(name)
-        clocks = {name for name in found if block.findNet(name).getSigType() == "CLOCK"}
-        if clocks:
-            print(f"eco1: a violation on {layer_name} lies by clock nets, which stay held: {' '.join(sorted(clocks))}")
-        held_names |= found - clocks
+        held_names |= found
     new = held_names - released
     if new:
         with open(build + "/released.txt", "a") as channel:

@@ -1,6 +1,8 @@
-# ECO 1: splice the changed nets' wiring, routed in the scratch session of
-# flow/eco1_route.py, into the placed database, whose other nets keep release 1.0's
-# wires; then fill, supplies and checks.
+# ECO 1: splice the wiring that the scratch session of flow/eco1_route.py routed into
+# the pass's base database (the placed one in the first pass, the spliced one of the
+# pass before in later ones), whose other nets keep their wires; then fill, supplies
+# and checks. Writes the pass's database and DEF (the next pass's base), adds the nets
+# to rerouted.txt (every net that the stage has routed) and lists them in latest.txt.
 
 import os
 import sys
@@ -16,14 +18,16 @@ start = time.time()
 build = os.environ["ECO1"] + "/route"
 tech = Tech()
 design = Design(tech)
-design.readDb(build + "/placed.odb")
+base = os.environ.get("ECO1_BASE", build + "/placed")
+out = os.environ["ECO1_OUT"]
+design.readDb(base + ".odb")
 block = design.getBlock()
 dbtech = block.getTech()
 
 changed = [net for net in block.getNets()
            if not net.isSpecial() and net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1]
-# the held nets that the routing rounds routed again (flow/eco1_route.py) take their
-# new wiring too
+# the held nets that the routing rounds routed again (flow/eco1_route.py) and the
+# nets of the last check's markers take their new wiring too
 released = []
 if os.path.exists(build + "/released.txt"):
     with open(build + "/released.txt") as channel:
@@ -31,7 +35,7 @@ if os.path.exists(build + "/released.txt"):
 for name in released:
     net = block.findNet(name)
     if net is None or net.getWire() is None:
-        raise SystemExit(f"eco1: released net {name} is missing or has no wires in the placed database")
+        raise SystemExit(f"eco1: released net {name} is missing or has no wires in {base}.odb")
     odb.dbWire_destroy(net.getWire())
     changed.append(net)
 names = {net.getName() for net in changed}
@@ -42,8 +46,14 @@ if missing:
                      f"e.g. {missing[:5]}")
 for net in changed:
     eco1_wires.encode(odb, block, dbtech, net, wiring[net.getName()])
-print(f"eco1: wiring of {len(changed)} nets spliced, {len(released)} of them held nets routed again "
+print(f"eco1: wiring of {len(changed)} nets spliced, {len(released)} of them released nets "
       f"({time.time() - start:.0f} s)")
+rerouted = set()
+if os.path.exists(build + "/rerouted.txt"):
+    with open(build + "/rerouted.txt") as channel:
+        rerouted = {line.strip() for line in channel if line.strip()}
+rerouted |= names
+print(f"eco1: {len(rerouted)} nets routed by the stage so far")
 
 # the checks of the release's route stage, on the spliced database
 eco1_wires.tcl(design, "source flow/checks.tcl")
@@ -58,7 +68,12 @@ eco1_wires.tcl(design, "check_supplies")
 unrouted = [net.getName() for net in block.getNets()
             if not net.isSpecial() and net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1]
 print(f"eco1: {len(unrouted)} nets without wires")
-design.writeDb(build + "/wqe_engine.odb")
+design.writeDb(out + ".odb")
+eco1_wires.tcl(design, f"write_def {out}.def")
+with open(build + "/rerouted.txt", "w") as channel:
+    channel.write("".join(name + "\n" for name in sorted(rerouted)))
+with open(build + "/latest.txt", "w") as channel:
+    channel.write("".join(name + "\n" for name in sorted(names)))
 print(f"eco1: {antennas} nets with antenna violations after the splice")
 if unrouted or str(antennas).strip() not in ("0", ""):
     raise SystemExit(f"eco1: {len(unrouted)} nets without wires, antennas: {antennas}")

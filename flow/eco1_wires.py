@@ -183,14 +183,19 @@ def encode(odb, block, tech, net, paths):
     """Write a net's wiring into its (new) dbWire, as the DEF reader does."""
     if net.getWire() is not None:
         raise RuntimeError(f"net {net.getName()} already has wires")
-    if net.getNonDefaultRule() is not None:
-        raise RuntimeError(f"net {net.getName()} has a non-default rule, which is not handled")
+    rule = net.getNonDefaultRule()
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     for path in paths:
         layer = tech.findLayer(path["layer"])
-        encoder.newPath(layer, "ROUTED")
+        # a path of a net with a non-default rule takes the rule's width, unless it
+        # is tapered, as in the DEF reader
+        layer_rule = None if rule is None or path["taper"] else rule.getLayerRule(layer)
+        if layer_rule is None:
+            encoder.newPath(layer, "ROUTED")
+        else:
+            encoder.newPath(layer, "ROUTED", layer_rule)
         for item in path["items"]:
             if item[0] == "pt":
                 if item[3] is None:
