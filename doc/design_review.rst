@@ -190,7 +190,7 @@ was found correct. The faults are of the layout and of the specification's wordi
      - Size the copied cone ahead of routing with a 50 ps margin
        (``flow/eco1_place.tcl``). Met on run 017's layout: the cone is no longer among
        the worst paths (worst setup +41.1 ps at SS).
-     - signoff slack, run 017 (passes)
+     - signoff slack, runs 017 and 018 (passes)
    * - E2
      - 22 pins over the 320 ps slew limit at SS, on the register-port address nets in
        ``clk_reg`` that the new ID read logic loads: ``u_control.access_addr[1]`` drives
@@ -199,7 +199,7 @@ was found correct. The faults are of the layout and of the specification's wordi
      - A buffer beside the driver before the new loads of each start-cell net that
        reads over 300 ps at placement parasitics (six nets, ``flow/eco1_place.tcl``).
        Met on run 017's layout: no pin over, worst 315.3 ps.
-     - signoff electrical, run 017 (passes)
+     - signoff electrical, runs 017 and 018 (passes; worst 311 ps in run 018)
    * - E3
      - The output path from the core reset to ``seg_valid``, release 1.0's logic, misses
        setup by 42.4 ps after the ECO rerouted every net on fresh guides.
@@ -207,7 +207,7 @@ was found correct. The faults are of the layout and of the specification's wordi
      - Route only the changed nets, every other net keeping release 1.0's wires
        (``flow/eco1_route.py``), with the core reset's new loads buffered beside its
        flop. Met on run 017's layout; the path is no longer among the worst.
-     - signoff slack, run 017 (passes)
+     - signoff slack, runs 017 and 018 (passes)
    * - E4
      - A clear made before a core reset, then a live-epoch beat for a tag that is not
        outstanding during the sweep: CPL_UNEXPECTED reads 1, where the clear-and-reset

@@ -187,7 +187,6 @@ committed ``flow/eco1_route.sh`` ends with status 0 and hands the database on. T
 database was then taken through ``make eco1 eco1-views`` and sign-off as the stage
 does.
 
-PASS3
 
 Sign-off of pass 1's layout
 ---------------------------

@@ -139,6 +139,22 @@ macros.
      - not run
      - 0
      - not measured
+   * - 017, ECO 1 with only the changed nets routed (three passes)
+     - final, SIGNOFF OPEN
+     - +41.0
+     - 0
+     - +8.2
+     - not run
+     - 27 corner spacings
+     - 53.6% final
+   * - 018, ECO 1, passes on the last check's nets (release 1.1)
+     - final, signed off
+     - +41.0
+     - 0
+     - +8.2
+     - not run
+     - 0
+     - 53.6% final
 
 From run 008 on, timing is extracted after detailed routing, the worst of SS, TT and FF
 as sign-off measures it, and area is the clock-tree stage's utilization, at which the
@@ -162,6 +178,9 @@ Other records:
 * ``017-eco1.rst`` gives ECO 1 with only the changed nets routed: buffers beside the
   drivers, the scratch routing session and splice, the router's check and guarded
   passes, and the sign-off of the first pass's layout.
+* ``018-eco1.rst`` gives ECO 1 with passes that route only the nets of the last check's
+  markers, guards on the held ones, clock nets included: the passes, the two starts
+  that were stopped, and the sign-off of release 1.1 (SIGNOFF PASS).
 * ``009-mutants.rst`` gives the mutant and coverage runs and the tests they led to.
 * ``012-hold-correlation.rst`` measures the hold slack that extraction takes off the
   global-route estimate on run 011's databases, from which the 16 ps hold margin of
@@ -171,4 +190,4 @@ Other records:
   by ``signoff run --only slack --record``. Every other figure of run 015 equals run
   014's, apart from the simulator's run time. The rows named ``wqe_engine-eco1`` are
   ECO 1's, written by ``signoff run signoff/wqe_engine_eco1.toml --record`` on run
-  017's first-pass layout.
+  017's first-pass layout; run 018's layout keeps them within the check's 2%.

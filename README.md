@@ -18,15 +18,15 @@ macros hatched along the south edge.
 
 ## Releases
 
-**This commit is release 1.1: release 1.0's layout with ECO 1. Release 1.1 is not signed
-off.** ECO 1 makes a register write clear each of the four error counters and raises
+**This commit is release 1.1: release 1.0's layout with ECO 1, signed off (SIGNOFF PASS,
+run 018).** ECO 1 makes a register write clear each of the four error counters and raises
 the ID to revision 2 (0x5751_0002), as `doc/interface.rst` specifies. Release 1.0 stays
-the signed-off layout, and this commit still builds it unchanged.
+as it was signed off, and this commit still builds it unchanged.
 
 | release | design | how to build | sign-off |
 |---|---|---|---|
-| 1.0 | `rtl/`, `tb/`, `models/`, `constraints/`, `design.json`, frozen | `make final views`, then `signoff run signoff/wqe_engine.toml` | SIGNOFF PASS with the release bars (run 015, and again on this commit's build) |
-| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | not signed off (run 017): SIGNOFF OPEN, 29 checks pass, timing, slew, views, frozen layout and the change's bounds among them; `drc` and `routing` stay open on corner spacings between rerouted and held wires |
+| 1.0 | `rtl/`, `tb/`, `models/`, `constraints/`, `design.json`, frozen | `make final views`, then `signoff run signoff/wqe_engine.toml` | SIGNOFF PASS with the release bars (run 015, and again in run 018 on the release 1.0 build in the working tree of commit 839f008) |
+| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | SIGNOFF PASS with the release bars, 31 checks passing, `frozen` 7 of 7, every mode at SS, TT and FF (run 018) |
 
 `make signoff` builds release 1.0 and then ECO 1 from a clean clone, and runs both
 sign-off configurations and the project's own checks on both databases
@@ -36,22 +36,21 @@ sign-off configurations and the project's own checks on both databases
 
 Release 1.0's figures come from the release run 015 (`runs/015-release.rst`) of commit
 9ff427f, whose design, constraints and flow this commit keeps. `signoff run
-signoff/wqe_engine.toml --release` on this commit's build gave SIGNOFF PASS again, with
-the same figures. Release 1.1's figures come from run 017 (`runs/017-eco1.rst`): the ECO
-stage of commit 7e72a6d on release 1.0's final database, which routes only the changed
-nets, in three passes (the second and third run by hand from the first, as the record
-says), and `signoff run signoff/wqe_engine_eco1.toml` on the third
-pass's layout (its figures are within 2% of those that `--record` wrote for the first
-pass). The macros' Liberty is typical only, so every timing and power figure that
-involves them is an estimate.
+signoff/wqe_engine.toml --release` on the release 1.0 build in the working tree of commit 839f008 gave SIGNOFF PASS
+again (run 018), with the figures within the record. Release 1.1's figures come from run 018 (`runs/018-eco1.rst`): the ECO
+stage of commit 839f008 (whose scripts this commit keeps) on release 1.0's final database, in six routing passes
+(the stage was taken up again by hand at its third pass after its check's rule
+changed, as the record says), `signoff run signoff/wqe_engine_eco1.toml` on its final
+layout (SIGNOFF PASS, and again with `--release`) and `make check-own-eco1`. The macros' Liberty is typical only,
+so every timing and power figure that involves them is an estimate.
 
-| target | specification | release 1.0 (run 015) | release 1.1 (run 017) | where |
+| target | specification | release 1.0 (run 015) | release 1.1 (run 018) | where |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | WNS +41.0 ps at SS in func and mbist (TT +144.5, FF +193.8); shift +913.8 ps | signoff slack |
-| hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +15.8 ps SS, +13.2 TT, +8.2 FF | signoff slack |
-| port registers | within 30 ps of the mean clock arrival | 27.8 ps | 27.4 ps | signoff clocks |
-| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF | 69.9 ps at SS, 67.1 TT, 67.1 FF | `make check-clock-slew` |
-| slew, load | Liberty's limits | no pin over | no pin over; worst 315.3 ps at SS (limit 320) | signoff electrical |
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | WNS +41.0 ps at SS in func and mbist (TT +144.3, FF +192.9); shift +913.8 ps | signoff slack |
+| hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +15.7 ps SS, +13.1 TT, +8.2 FF | signoff slack |
+| port registers | within 30 ps of the mean clock arrival | 27.8 ps | 27.2 ps | signoff clocks |
+| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF | 79.3 ps at SS, 77.5 TT, 77.4 FF, on the `clk_reg` trunk (see Open) | `make check-clock-slew` |
+| slew, load | Liberty's limits | no pin over | no pin over; worst 311 ps at SS (limit 320) | signoff electrical |
 | segment bus rate | at least 900 beats per 1,000 cycles | 971 (workload run), 982 interleaved | 971, 982 | bench |
 | context bank rate | at least 490 RMWs per 1,000 cycles on a saturated bank | 500 | 500 | bench |
 | pool read to segment pins | at most 7 cycles (first beat 6) | 7 and 6, held by RTL assertions | the same | bench |
@@ -59,14 +58,14 @@ involves them is an estimate.
 | counters and ID (ECO 1) | a write clears a counter, no event lost, ID 0x5751_0002 | (revision 1) | 12 of 12 runs pass on the patched RTL and both netlists; every run fails on release 1.0's RTL | bench, gatesim |
 | equivalence | final netlist equal to the synthesized one and to the RTL | pass | pass: 15,433 registers and 411 outputs proved | signoff equiv, rtl |
 | cells | about 50,000, ceiling 100,000 | 52,749 after synthesis, 72,322 placed | 52,536 after resynthesis; 301 added (295 of the cone, 6 buffers), 236 removed, 20 new cells sized | signoff size, frozen |
-| frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.0 | (start) | all kept; 236 removed cells listed; 71,862 nets keep their wires | signoff frozen |
-| change size | bounds from the cone: cells added at most 328, nets rerouted at most 938 | (start) | 301 cells added, 763 nets rerouted | signoff goals |
+| frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.0 | (start) | all kept; 236 removed cells listed; 71,866 nets keep their wires | signoff frozen |
+| change size | bounds from the cone: cells added at most 328, nets rerouted at most 938 | (start) | 301 cells added, 760 nets rerouted | signoff goals |
 | outline | die_area_um2 at most 46,540 | 46,537 | 46,537 | signoff goals |
-| utilization | 53% at RTL freeze | 52.8% after the clock tree, 53.6% final | 53.6% final (cells 11,728 um2) | `make check-util` |
-| routing | no overflow, no DRC | 0 router violations, DRC 0 on the deck's windows | **27 corner spacings** (M2 4, M3 23) between rerouted and held wires, 104 after the first pass; DRC **10 corner-to-corner markers** (M3.S.6) on the deck's windows; 0 opens and shorts | signoff routing, drc |
+| utilization | 53% at RTL freeze | 52.8% after the clock tree, 53.6% final | 53.6% final (cells 11,729 um2) | `make check-util` |
+| routing | no overflow, no DRC | 0 router violations, DRC 0 on the deck's windows | 0 router violations, 0 opens and shorts; DRC 0 on the deck's windows (105 corner spacings after the first routing pass, 0 after the sixth) | signoff routing, drc |
 | LVS | clean | pass | pass | signoff lvs |
 | static IR drop | at most 3% per rail | 1.38% (9.7 mV) at 105.9 mW | 1.38% (9.68 mV) at 105.9 mW | signoff ir, power |
-| SLVT share | at most 32% of cells | 0.2% | 0.2% | `make check-slvt` |
+| SLVT share | at most 32% of cells | 0.2% | 0.3% | `make check-slvt` |
 | scan | 20 chains within 5% | 20 chains of 771 to 772 flops; shift simulation passes | the same chains; shift simulation passes | `make check-chains`, `make check-scan-shift` |
 | pins | edge, layer and order of `views/wqe_engine.pins` | all 835 pins | all 835 pins, and unchanged (signoff frozen) | `make check-pins`, signoff frozen |
 | verification | bench passes, 90% coverage, mutants | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20 | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20; four-state reset passes on the resynthesized netlist and the patched RTL | signoff bench, coverage, mutants; `make check-xreset` |
@@ -96,21 +95,28 @@ registers changed (66 of 17,522 endpoints, by Yosys), copies their cones into re
 1.0's final database (295 cells added, 236 removed, the resynthesized cone being 328
 gates), buffers six start-cell nets that the new logic slowed, places the new cells in
 free sites with every start cell locked, and routes only the changed nets while every
-other net keeps release 1.0's wires. On run 017's layout the ECO's sign-off passes
-timing at SS, TT and FF in every mode (setup +41.0 ps, hold +8.2 ps), slew and load,
-`frozen` (ports, pins, pin order, outline, clock tree, placement), the change's bounds
-(301 cells added, 763 nets rerouted), LVS, equivalence, IR drop and the record; its LEF
-equals `views/wqe_engine.lef`, its Liberty and SDC views are committed under
+other net keeps release 1.0's wires. Its check after each routing pass finds, with the
+router's own checker, the corner spacings that the router cannot see against held
+wires, and the next pass routes only the last pass's nets in them, with guards on the
+held ones (105 markers after the first pass, then 36, 16, 8, 1 and 0). On run 018's
+layout the ECO's sign-off gives SIGNOFF PASS: timing at SS, TT and FF in every mode
+(setup +41.0 ps, hold +8.2 ps), slew and load, routing and the deck's DRC, `frozen`
+(ports, pins, pin order, outline, clock tree, placement), the change's bounds (301
+cells added, 760 nets rerouted), LVS, equivalence, IR drop and the record; its LEF
+equals `views/wqe_engine.lef`, its Liberty and SDC views equal those committed under
 `views/eco1/`, and `make check-own-eco1` passes.
 
 Open:
-- ECO 1 is not signed off (run 017, SIGNOFF OPEN): 27 corner spacings under 20 nm on
-  M2 and M3 between rerouted and held wires (`routing`; 10 in the deck's windows,
-  `drc`). The detailed router holds the unchanged nets as special wiring and does not
-  check corner spacing against it. The stage's check (`flow/eco1_check.py`) finds them
-  with the router's own checker and routes again with guards over them: 105 after the
-  first pass, 38 after the second, 27 after the third, 9 of them beside clock nets,
-  which get no guard.
+- Clock transition on the `clk_reg` trunk: 79.3 ps at SS against the limit of 80
+  (release 1.0: 68.5 ps at the same pin, `wire7665/A`). The trunk net `net7666` was not
+  rerouted, but its wire capacitance rose from 15.6 to 18.0 fF: six rerouted nets now
+  run within 0.15 um of it, about 55 um of them in all. The stage holds nets with a
+  non-default rule at the LEF's spacing, not at the rule's double spacing, which the
+  release's router kept. Not yet done: holding such nets at their rule's spacing.
+- `make signoff` from a clean clone (release 1.0 and then ECO 1, both sign-offs and
+  the project's checks on both databases in one run) was not run; release 1.0's
+  sign-off rests on run 015 and this commit's build, ECO 1's on run 018, and the ECO's
+  routing stage was taken up again by hand at its third pass (`runs/018-eco1.rst`).
 - The post-route repair's own routing path (delay cells, then routing the changed
   nets on the whole database, `flow/eco_route.tcl`) stays unproven: it stops in
   `repair_design` with RSZ-0074 on routed databases, and it routes on the whole
@@ -147,7 +153,7 @@ is the sign-off result and its figures, not the routed database's bits.
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models of the message protocol and the context-bank pipeline (`make model`) |
 | `constraints/` | SDC by mode (`func`, `mbist`, `shift`), arranged by clock and interface |
-| `flow/` | the Tcl flow driven by `make`: synthesis, floorplan, scan, placement, stitching, clock tree, global and detailed routing, post-route repair, final, views, and the ECO 1 stage (`eco1_cones.py`, `eco1_place.tcl`, `eco1_route.py`, `eco1_splice.py`, `eco1_wires.py`) |
+| `flow/` | the Tcl flow driven by `make`: synthesis, floorplan, scan, placement, stitching, clock tree, global and detailed routing, post-route repair, final, views, and the ECO 1 stage (`eco1_cones.py`, `eco1_place.tcl`, `eco1_route.sh`, `eco1_route.py`, `eco1_splice.py`, `eco1_check.py`, `eco1_wires.py`) |
 | `eco/eco1/` | ECO 1's RTL and bench patches and its design description, which name the patched copies under `build/eco1/src` |
 | `scripts/` | pin order, outline at freeze, floorplan check, GDS stream, reports, and the project's own checks (four-state reset, SLVT share, chains, scan shift, utilization, clock transition, pin order) |
 | `signoff/` | the sign-off configurations of release 1.0 (`wqe_engine.toml`) and of ECO 1 (`wqe_engine_eco1.toml`), the specification's locked limits and the pending list |
