@@ -304,13 +304,21 @@ What is open
   ``wire7665/A``, where release 1.0 read 68.5 ps (its worst was 70.0 ps, at
   ``clkbuf_leaf_593_clk_core_regs/A``; run 017's layout 69.9 ps). The trunk net
   ``net7666`` (non-default rule ``CTS_NDR_148``) was not rerouted, but its wire
-  capacitance at SS rose from 15.6 fF to 18.0 fF: six rerouted nets now run within
-  0.15 um of its wires, about 55 um in all (``eco1_net_198`` 15.6 um, ``eco1_net_224``
-  12.1 um, ``eco1_net_232`` 8.2 um, ``eco1_net_217`` 8.0 um, ``_21849_`` 6.2 um,
-  ``_21850_`` 4.7 um). In the scratch session a held net with a non-default rule has its
-  own width but is spaced at the LEF's rules, not at its rule's double spacing, which
-  release 1.0's router kept. Not yet done: holding such nets at their rule's spacing
-  (for example with wider guards along them), and routing again.
+  capacitance at SS rose from 15.6 fF to 18.0 fF: rerouted nets now run beside its
+  long M4 segment, 40.0 um of them on the next M4 track (48 nm from its centre line)
+  and 14.9 um two tracks away. A track next to a wire of that rule breaks the rule's
+  double spacing, which release 1.0's router kept. In the scratch session a held net
+  with a non-default rule has its own width but is spaced at the LEF's rules only.
+  Over the layout, 38 of the 311 nets with a non-default rule have a rerouted wire on
+  the next track, 121 um in all (``net7666`` 40.0 um, ``delaynet_24_clk_core``
+  23.1 um, ``clknet_0_u_back.u_decoder.g_lane[1].lane_clk`` 21.3 um, ``net7665``
+  8.0 um; a script that compares centre lines in the final DEF, run by hand). The same
+  count on release 1.0's final DEF gives 21 such nets and 1.1 um in all, none beside
+  ``net7666``. Sign-off
+  does not judge the rule's spacing (its note: nets with a non-default rule are held to
+  the LEF's spacing). Not yet done: holding such nets at their rule's spacing in the
+  scratch session (for example with guards one track wide along them), and routing
+  again.
 * The routing stage was taken up again by hand at pass 3 (above): one uninterrupted
   ``make eco1`` of the committed scripts was not run, nor ``make signoff`` from a clean
   clone for both releases.

@@ -109,10 +109,12 @@ equals `views/wqe_engine.lef`, its Liberty and SDC views equal those committed u
 Open:
 - Clock transition on the `clk_reg` trunk: 79.3 ps at SS against the limit of 80
   (release 1.0: 68.5 ps at the same pin, `wire7665/A`). The trunk net `net7666` was not
-  rerouted, but its wire capacitance rose from 15.6 to 18.0 fF: six rerouted nets now
-  run within 0.15 um of it, about 55 um of them in all. The stage holds nets with a
+  rerouted, but its wire capacitance rose from 15.6 to 18.0 fF: a rerouted net runs
+  on the next M4 track beside it for 40 um. The ECO stage holds nets with a
   non-default rule at the LEF's spacing, not at the rule's double spacing, which the
-  release's router kept. Not yet done: holding such nets at their rule's spacing.
+  release's router kept; 38 of the 311 such nets have a rerouted wire on the next
+  track, 121 um in all (`runs/018-eco1.rst`). Sign-off does not judge the rule's
+  spacing. Not yet done: holding such nets at their rule's spacing, and routing again.
 - `make signoff` from a clean clone (release 1.0 and then ECO 1, both sign-offs and
   the project's checks on both databases in one run) was not run; release 1.0's
   sign-off rests on run 015 and this commit's build, ECO 1's on run 018, and the ECO's
