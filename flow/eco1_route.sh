@@ -6,9 +6,9 @@
 # router's own check (flow/eco1_check.py, exit status 3 names nets for another pass).
 # The first pass's base is the placed database; a later pass's is the one that the
 # pass before wrote. Numbered logs in $ECO1/route. A round past the fifth of a pass
-# is a failure; after the sixth pass the database stands as it is.
+# is a failure; after the eighth pass the database stands as it is.
 route=$ECO1/route
-passes=6
+passes=8
 # run a command with its time and peak memory, the detailed router with jemalloc
 run() { env LD_PRELOAD=libjemalloc.so.2 /usr/bin/time -f "time: %e s, peak %M kB" "$@"; }
 # a pass and round to start from, for a stage taken up again by hand
