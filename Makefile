@@ -441,7 +441,14 @@ $(ECO1)/final/wires.txt: $(ECO1)/final/wqe_engine.def $(FLOW)/final/wqe_engine.d
 $(eval $(call stage_reports_in,$(ECO1),eco))
 $(eval $(call stage_reports_in,$(ECO1),final))
 
-eco1: $(ECO1)/final/wqe_engine.gds $(ECO1)/final/wires.txt $(call STAGE_REPORTS_IN,$(ECO1),final)
+# rerouted wires on the next track beside nets with a non-default rule, which that
+# rule's double spacing forbids and sign-off does not judge (a report)
+$(ECO1)/final/ndr.txt: $(ECO1)/final/wqe_engine.def $(ECO1)/route/wqe_engine.odb scripts/ndr_neighbours.py flow/eco1_wires.py
+	@python3 scripts/ndr_neighbours.py $< --among $(ECO1)/route/rerouted.txt > $@.new
+	@mv $@.new $@
+	@head -2 $@
+
+eco1: $(ECO1)/final/wqe_engine.gds $(ECO1)/final/wires.txt $(ECO1)/final/ndr.txt $(call STAGE_REPORTS_IN,$(ECO1),final)
 
 # the project's own checks on the ECO's layout, netlist and RTL
 ECO1_RTL = $(ECO1)/src/rtl/wqe_pkg.sv $(filter-out $(ECO1)/src/rtl/wqe_pkg.sv,$(sort $(wildcard $(ECO1)/src/rtl/*.sv)))

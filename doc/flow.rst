@@ -248,6 +248,13 @@ The stage runs in these steps, each with its log in its own folder:
    the nets without wires and the released nets. Given the whole block with its wires,
    the router also rips up nets that it was not asked to route, and it stopped with
    DRT-1231 on a pin of such a net, which has no access points (``runs/016-eco1.rst``).
+   The router spaces new wires from special wiring at the layer's own spacing, while
+   the clock tree's nets carry a non-default rule of double spacing; so each held wire
+   of such a net from M3 up gets a second special box, widened on both sides by the
+   rule's extra spacing (one track), which keeps the new wires off the next track. The
+   box belongs to the scratch session only and never reaches the database (run 018,
+   without it, put rerouted wires on the next track beside 45 such nets, the
+   ``clk_reg`` trunk among them, ``runs/018-eco1.rst``).
    A violation that remains after 20 passes of the router sends nets to the next round
    (exit status 3): a held net that the violation names, or, for a violation between
    routed nets only, the held nets with shapes within half a micron of it on its layer
@@ -274,14 +281,17 @@ The stage runs in these steps, each with its log in its own folder:
    passes' too, so that each pass works on fewer nets. Markers on one net alone, on
    nets of the last pass alone, or on release 1.0's nets alone are counted and not
    acted on: the last are release 1.0's wires as the checker reads them back.
-   ``flow/eco1_route.sh`` runs the rounds, the splice and the check, at most six
+   ``flow/eco1_route.sh`` runs the rounds, the splice and the check, at most eight
    passes; the last pass's database goes on whatever its check found, for sign-off to
    judge.
 #. The release flow's post-route repair (extraction in a session of its own, timing of
    every mode, swaps for hold below ``ECO_HOLD_MARGIN``, repair only where something
    fails) and final stage run on the ECO's database with ``FLOW=build/eco1``.
 #. ``scripts/wire_changes.py`` compares the ECO's final DEF with release 1.0's, net by
-   net (``build/eco1/final/wires.txt``).
+   net (``build/eco1/final/wires.txt``), and ``scripts/ndr_neighbours.py`` reports the
+   rerouted wires on the next track beside a net with a non-default rule
+   (``build/eco1/final/ndr.txt``; a report, since sign-off holds such nets to the
+   LEF's spacing only).
 
 ``scripts/eco1_except.py`` writes the removed cells into ``[frozen] except`` of
 ``signoff/wqe_engine_eco1.toml`` from ``cones.json``. The configuration includes the

@@ -59,6 +59,8 @@ held = 0
 boxes = 0
 free = []
 held_boxes = {}
+ndr_boxes = 0
+ndr_nets = set()
 centre = 0
 length = 0
 for net in block.getNets():
@@ -97,6 +99,29 @@ for net in block.getNets():
         else:
             odb.dbSBox_create(swire, shape[1], shape[2], shape[3], "NONE")
         boxes += 1
+    # A net with a non-default rule keeps that rule's spacing from the new wires: the
+    # router spaces wires from special wiring at the layer's own spacing, so each wire
+    # of such a net from M3 up gets a box widened on both sides by the rule's extra
+    # spacing. The box is part of the held net, so it never reaches the database.
+    rule = net.getNonDefaultRule()
+    if rule is not None:
+        for shape in shapes:
+            if shape[0] != "rect" or shape[1].getRoutingLevel() < 3:
+                continue
+            layer_rule = rule.getLayerRule(shape[1])
+            if layer_rule is None:
+                continue
+            extra = layer_rule.getSpacing() - shape[1].getSpacing()
+            if extra <= 0:
+                continue
+            x1, y1, x2, y2 = shape[2], shape[3], shape[4], shape[5]
+            if x2 - x1 >= y2 - y1:
+                y1, y2 = y1 - extra, y2 + extra
+            else:
+                x1, x2 = x1 - extra, x2 + extra
+            odb.dbSBox_create(swire, shape[1], x1, y1, x2, y2, "NONE")
+            ndr_boxes += 1
+            ndr_nets.add(net.getName())
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
@@ -124,6 +149,7 @@ if os.path.exists(build + "/guards.txt"):
                               int(x2) + grow, int(y2) + grow, "NONE")
             guards += 1
 print(f"eco1: {guards} guards on held nets")
+print(f"eco1: {ndr_boxes} spacing boxes on {len(ndr_nets)} held nets with a non-default rule")
 routable = [net for net in free if net.getITermCount() + net.getBTermCount() > 1]
 print(f"eco1: {held} nets held as special wiring ({boxes} shapes), {len(routable)} nets to route "
       f"({time.time() - start:.0f} s)")
