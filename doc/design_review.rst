@@ -172,6 +172,7 @@ ECO 1 (clearing counters, ID revision 2) was reviewed in the same way by a reade
 had no part in it, against :doc:`interface`, the RTL patch ``eco/eco1/rtl.patch`` and
 release 1.0's routed layout with the ECO (run 016, ``runs/016-eco1.rst``). The logic
 was found correct. The faults are of the layout and of the specification's wording.
+E7 came later, from the clock transition of run 018's layout (``runs/018-eco1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +191,7 @@ was found correct. The faults are of the layout and of the specification's wordi
      - Size the copied cone ahead of routing with a 50 ps margin
        (``flow/eco1_place.tcl``). Met on run 017's layout: the cone is no longer among
        the worst paths (worst setup +41.1 ps at SS).
-     - signoff slack, runs 017 and 018 (passes)
+     - signoff slack, runs 017, 018 and 019 (passes)
    * - E2
      - 22 pins over the 320 ps slew limit at SS, on the register-port address nets in
        ``clk_reg`` that the new ID read logic loads: ``u_control.access_addr[1]`` drives
@@ -199,7 +200,7 @@ was found correct. The faults are of the layout and of the specification's wordi
      - A buffer beside the driver before the new loads of each start-cell net that
        reads over 300 ps at placement parasitics (six nets, ``flow/eco1_place.tcl``).
        Met on run 017's layout: no pin over, worst 315.3 ps.
-     - signoff electrical, runs 017 and 018 (passes; worst 311 ps in run 018)
+     - signoff electrical, runs 017, 018 and 019 (passes; worst 310 ps in run 019)
    * - E3
      - The output path from the core reset to ``seg_valid``, release 1.0's logic, misses
        setup by 42.4 ps after the ECO rerouted every net on fresh guides.
@@ -207,7 +208,7 @@ was found correct. The faults are of the layout and of the specification's wordi
      - Route only the changed nets, every other net keeping release 1.0's wires
        (``flow/eco1_route.py``), with the core reset's new loads buffered beside its
        flop. Met on run 017's layout; the path is no longer among the worst.
-     - signoff slack, runs 017 and 018 (passes)
+     - signoff slack, runs 017, 018 and 019 (passes)
    * - E4
      - A clear made before a core reset, then a live-epoch beat for a tag that is not
        outstanding during the sweep: CPL_UNEXPECTED reads 1, where the clear-and-reset
@@ -228,3 +229,15 @@ was found correct. The faults are of the layout and of the specification's wordi
      - The interface defines started alike and says that the rule is checked against a
        read started alike.
      - bench registers (read-against-clear sweep)
+   * - E7
+     - The ECO's routing held the clock tree's nets at the LEF's spacing, not at their
+       non-default rule's double spacing: rerouted wires ran on the next track beside
+       45 such nets, 40 um of them beside the ``clk_reg`` trunk ``net7666`` on M4, whose
+       driven pin ``wire7665/A`` read 79.3 ps of clock transition at SS against the
+       limit of 80 (68.5 ps in release 1.0).
+     - serious
+     - In the scratch routing session each held wire of a net with a non-default rule,
+       from M3 up, gets a special box widened by the rule's extra spacing
+       (``flow/eco1_route.py``). Met on run 019's layout: 2 such nets with 0.1 um on
+       the next track, worst clock transition 70.0 ps at SS, as in release 1.0.
+     - ``make check-clock-slew`` and ``build/eco1/final/ndr.txt``, run 019

@@ -576,9 +576,10 @@ Release 1.1 (ECO 1)
 Release 1.1 is release 1.0's layout with ECO 1, which makes a register write clear each
 of the four error counters and raises the ID to revision 2 (:doc:`interface`). Software
 tells the two apart by the ID: release 1.0 reads 0x5751_0001 and release 1.1 reads
-0x5751_0002. Release 1.1 is signed off (``runs/018-eco1.rst``: SIGNOFF PASS of
-``signoff/wqe_engine_eco1.toml``, every mode at SS, TT and FF, ``frozen`` passing), so
-the top takes its Liberty and SDC views from ``views/eco1/``; the abstract stays.
+0x5751_0002. Release 1.1 is signed off (``runs/019-eco1.rst``: SIGNOFF PASS of
+``signoff/wqe_engine_eco1.toml`` with the release bars, every mode at SS, TT and FF,
+``frozen`` passing), so the top takes its Liberty and SDC views from ``views/eco1/``;
+the abstract stays.
 
 For the top, ECO 1 changes only the block's contents. Every cell of release 1.0 keeps
 its place and its pins, so the outline, the pin order, the macro placement, the
@@ -592,7 +593,7 @@ document gives them.
      - release 1.1
    * - abstract (LEF)
      - unchanged: ``make eco1-views`` writes a LEF equal byte for byte to
-       ``views/wqe_engine.lef`` (runs 017 and 018), so the top's floorplan stays
+       ``views/wqe_engine.lef`` (runs 017, 018 and 019), so the top's floorplan stays
    * - Liberty at SS, TT and FF
      - new: ``views/eco1/wqe_engine_SS.lib``, ``_TT.lib``, ``_FF.lib`` (clock arrival at
        SS 217.6 to 323.3 ps on ``clk_core``, 187.8 to 289.7 ps on ``clk_reg``)

@@ -147,11 +147,19 @@ macros.
      - not run
      - 27 corner spacings
      - 53.6% final
-   * - 018, ECO 1, passes on the last check's nets (release 1.1)
+   * - 018, ECO 1, passes on the last check's nets
      - final, signed off
      - +41.0
      - 0
      - +8.2
+     - not run
+     - 0
+     - 53.6% final
+   * - 019, ECO 1, the clock tree's spacing held, from a clean clone (release 1.1)
+     - final, signed off
+     - +38.2
+     - 0
+     - +7.0
      - not run
      - 0
      - 53.6% final
@@ -180,7 +188,12 @@ Other records:
   passes, and the sign-off of the first pass's layout.
 * ``018-eco1.rst`` gives ECO 1 with passes that route only the nets of the last check's
   markers, guards on the held ones, clock nets included: the passes, the two starts
-  that were stopped, and the sign-off of release 1.1 (SIGNOFF PASS).
+  that were stopped, and its sign-off (SIGNOFF PASS), whose clock transition on the
+  ``clk_reg`` trunk (79.3 ps of 80) led to run 019.
+* ``019-eco1.rst`` gives ECO 1 with the clock tree's nets held at their rule's spacing,
+  and one ``make signoff`` from a clean clone of both releases: release 1.0 rebuilt
+  bit for bit, the ECO's passes, the clock tree's spacing, and the sign-off of release
+  1.1 (SIGNOFF PASS with the release bars).
 * ``009-mutants.rst`` gives the mutant and coverage runs and the tests they led to.
 * ``012-hold-correlation.rst`` measures the hold slack that extraction takes off the
   global-route estimate on run 011's databases, from which the 16 ps hold margin of
@@ -190,4 +203,5 @@ Other records:
   by ``signoff run --only slack --record``. Every other figure of run 015 equals run
   014's, apart from the simulator's run time. The rows named ``wqe_engine-eco1`` are
   ECO 1's, written by ``signoff run signoff/wqe_engine_eco1.toml --record`` on run
-  017's first-pass layout; run 018's layout keeps them within the check's 2%.
+  017's first-pass layout; the layouts of runs 018 and 019 keep them within the
+  check's 2%.

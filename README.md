@@ -19,14 +19,14 @@ macros hatched along the south edge.
 ## Releases
 
 **This commit is release 1.1: release 1.0's layout with ECO 1, signed off (SIGNOFF PASS,
-run 018).** ECO 1 makes a register write clear each of the four error counters and raises
+run 019, built with one `make signoff` from a clean clone).** ECO 1 makes a register write clear each of the four error counters and raises
 the ID to revision 2 (0x5751_0002), as `doc/interface.rst` specifies. Release 1.0 stays
 as it was signed off, and this commit still builds it unchanged.
 
 | release | design | how to build | sign-off |
 |---|---|---|---|
-| 1.0 | `rtl/`, `tb/`, `models/`, `constraints/`, `design.json`, frozen | `make final views`, then `signoff run signoff/wqe_engine.toml` | SIGNOFF PASS with the release bars (run 015, and again in run 018 on the release 1.0 build in the working tree of commit 839f008) |
-| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | SIGNOFF PASS with the release bars, 31 checks passing, `frozen` 7 of 7, every mode at SS, TT and FF (run 018) |
+| 1.0 | `rtl/`, `tb/`, `models/`, `constraints/`, `design.json`, frozen | `make final views`, then `signoff run signoff/wqe_engine.toml` | SIGNOFF PASS with the release bars (run 015; again in run 019 from a clean clone, databases equal bit for bit) |
+| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | SIGNOFF PASS with the release bars, `frozen` 7 of 7, every mode at SS, TT and FF (run 019) |
 
 `make signoff` builds release 1.0 and then ECO 1 from a clean clone, and runs both
 sign-off configurations and the project's own checks on both databases
@@ -35,22 +35,22 @@ sign-off configurations and the project's own checks on both databases
 ## Targets and results
 
 Release 1.0's figures come from the release run 015 (`runs/015-release.rst`) of commit
-9ff427f, whose design, constraints and flow this commit keeps. `signoff run
-signoff/wqe_engine.toml --release` on the release 1.0 build in the working tree of commit 839f008 gave SIGNOFF PASS
-again (run 018), with the figures within the record. Release 1.1's figures come from run 018 (`runs/018-eco1.rst`): the ECO
-stage of commit 839f008 (whose scripts this commit keeps) on release 1.0's final database, in six routing passes
-(the stage was taken up again by hand at its third pass after its check's rule
-changed, as the record says), `signoff run signoff/wqe_engine_eco1.toml` on its final
-layout (SIGNOFF PASS, and again with `--release`) and `make check-own-eco1`. The macros' Liberty is typical only,
-so every timing and power figure that involves them is an estimate.
+9ff427f, whose design, constraints and flow this commit keeps. Release 1.1's come from
+run 019 (`runs/019-eco1.rst`): `make signoff SIGNOFF_FLAGS="--release"` in a clean
+clone of commit 2225304, whose flow, scripts and views this commit keeps. That one run
+rebuilt release 1.0 with databases equal bit for bit to run 015's and SIGNOFF PASS with
+the release bars, then ran the ECO stage on it (`make eco1`, six routing passes),
+the ECO's sign-off with the release bars (SIGNOFF PASS) and the project's own checks on
+both databases. The macros' Liberty is typical only, so every timing and power figure
+that involves them is an estimate.
 
-| target | specification | release 1.0 (run 015) | release 1.1 (run 018) | where |
+| target | specification | release 1.0 (run 015) | release 1.1 (run 019) | where |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | WNS +41.0 ps at SS in func and mbist (TT +144.3, FF +192.9); shift +913.8 ps | signoff slack |
-| hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +15.7 ps SS, +13.1 TT, +8.2 FF | signoff slack |
-| port registers | within 30 ps of the mean clock arrival | 27.8 ps | 27.2 ps | signoff clocks |
-| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF | 79.3 ps at SS, 77.5 TT, 77.4 FF, on the `clk_reg` trunk (see Open) | `make check-clock-slew` |
-| slew, load | Liberty's limits | no pin over | no pin over; worst 311 ps at SS (limit 320) | signoff electrical |
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | WNS +38.2 ps at SS in func and mbist (TT +146.3, FF +194.5); shift +913.8 ps | signoff slack |
+| hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +13.3 ps SS, +11.6 TT, +7.0 FF | signoff slack |
+| port registers | within 30 ps of the mean clock arrival | 27.8 ps | 28.1 ps | signoff clocks |
+| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF | 70.0 ps at SS, 66.5 TT, 66.6 FF (run 018, before the clock tree's spacing was held: 79.3 ps at SS) | `make check-clock-slew` |
+| slew, load | Liberty's limits | no pin over | no pin over; worst 310 ps at SS (limit 320) | signoff electrical |
 | segment bus rate | at least 900 beats per 1,000 cycles | 971 (workload run), 982 interleaved | 971, 982 | bench |
 | context bank rate | at least 490 RMWs per 1,000 cycles on a saturated bank | 500 | 500 | bench |
 | pool read to segment pins | at most 7 cycles (first beat 6) | 7 and 6, held by RTL assertions | the same | bench |
@@ -58,11 +58,11 @@ so every timing and power figure that involves them is an estimate.
 | counters and ID (ECO 1) | a write clears a counter, no event lost, ID 0x5751_0002 | (revision 1) | 12 of 12 runs pass on the patched RTL and both netlists; every run fails on release 1.0's RTL | bench, gatesim |
 | equivalence | final netlist equal to the synthesized one and to the RTL | pass | pass: 15,433 registers and 411 outputs proved | signoff equiv, rtl |
 | cells | about 50,000, ceiling 100,000 | 52,749 after synthesis, 72,322 placed | 52,536 after resynthesis; 301 added (295 of the cone, 6 buffers), 236 removed, 20 new cells sized | signoff size, frozen |
-| frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.0 | (start) | all kept; 236 removed cells listed; 71,866 nets keep their wires | signoff frozen |
-| change size | bounds from the cone: cells added at most 328, nets rerouted at most 938 | (start) | 301 cells added, 760 nets rerouted | signoff goals |
+| frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.0 | (start) | all kept; 236 removed cells listed; 71,843 nets keep their wires | signoff frozen |
+| change size | bounds from the cone: cells added at most 328, nets rerouted at most 938 | (start) | 301 cells added, 783 nets rerouted | signoff goals |
 | outline | die_area_um2 at most 46,540 | 46,537 | 46,537 | signoff goals |
 | utilization | 53% at RTL freeze | 52.8% after the clock tree, 53.6% final | 53.6% final (cells 11,729 um2) | `make check-util` |
-| routing | no overflow, no DRC | 0 router violations, DRC 0 on the deck's windows | 0 router violations, 0 opens and shorts; DRC 0 on the deck's windows (105 corner spacings after the first routing pass, 0 after the sixth) | signoff routing, drc |
+| routing | no overflow, no DRC | 0 router violations, DRC 0 on the deck's windows | 0 router violations, 0 opens and shorts; DRC 0 on the deck's windows (106 corner spacings after the first routing pass, 0 after the sixth) | signoff routing, drc |
 | LVS | clean | pass | pass | signoff lvs |
 | static IR drop | at most 3% per rail | 1.38% (9.7 mV) at 105.9 mW | 1.38% (9.68 mV) at 105.9 mW | signoff ir, power |
 | SLVT share | at most 32% of cells | 0.2% | 0.3% | `make check-slvt` |
@@ -98,27 +98,25 @@ free sites with every start cell locked, and routes only the changed nets while 
 other net keeps release 1.0's wires. Its check after each routing pass finds, with the
 router's own checker, the corner spacings that the router cannot see against held
 wires, and the next pass routes only the last pass's nets in them, with guards on the
-held ones (105 markers after the first pass, then 36, 16, 8, 1 and 0). On run 018's
-layout the ECO's sign-off gives SIGNOFF PASS: timing at SS, TT and FF in every mode
-(setup +41.0 ps, hold +8.2 ps), slew and load, routing and the deck's DRC, `frozen`
-(ports, pins, pin order, outline, clock tree, placement), the change's bounds (301
-cells added, 760 nets rerouted), LVS, equivalence, IR drop and the record; its LEF
-equals `views/wqe_engine.lef`, its Liberty and SDC views equal those committed under
-`views/eco1/`, and `make check-own-eco1` passes.
+held ones (106 markers after the first pass, then 47, 18, 10, 5 and 0). The routing
+holds the clock tree's nets at their non-default rule's double spacing, so that no
+rerouted wire runs on the next track beside them (2 such nets and 0.1 um in all,
+`build/eco1/final/ndr.txt`), and the clock transition stays as in release 1.0.
+On run 019's layout the ECO's sign-off gives SIGNOFF PASS with the release bars:
+timing at SS, TT and FF in every mode (setup +38.2 ps, hold +7.0 ps), slew and load,
+routing and the deck's DRC, `frozen` (ports, pins, pin order, outline, clock tree,
+placement), the change's bounds (301 cells added, 783 nets rerouted), LVS,
+equivalence, IR drop and the record; its LEF equals `views/wqe_engine.lef`, its Liberty
+and SDC views equal those committed under `views/eco1/`, and `make check-own-eco1`
+passes. One `make signoff` from a clean clone built and signed off both releases
+(run 019).
 
 Open:
-- Clock transition on the `clk_reg` trunk: 79.3 ps at SS against the limit of 80
-  (release 1.0: 68.5 ps at the same pin, `wire7665/A`). The trunk net `net7666` was not
-  rerouted, but its wire capacitance rose from 15.6 to 18.0 fF: a rerouted net runs
-  on the next M4 track beside it for 40 um. The ECO stage holds nets with a
-  non-default rule at the LEF's spacing, not at the rule's double spacing, which the
-  release's router kept; 38 of the 311 such nets have a rerouted wire on the next
-  track, 121 um in all (`runs/018-eco1.rst`). Sign-off does not judge the rule's
-  spacing. Not yet done: holding such nets at their rule's spacing, and routing again.
-- `make signoff` from a clean clone (release 1.0 and then ECO 1, both sign-offs and
-  the project's checks on both databases in one run) was not run; release 1.0's
-  sign-off rests on run 015 and this commit's build, ECO 1's on run 018, and the ECO's
-  routing stage was taken up again by hand at its third pass (`runs/018-eco1.rst`).
+- `make signoff` takes about six and a half hours on 8 threads (release 1.0 with its
+  sign-off and checks about three, the ECO about three and a half), and in run 019 the lock was compared by `signoff
+  lock` in the working tree, since a clone has no locked copy beside it (`lock` N/A).
+  The clone was checked out at 00b7134 and moved to 2225304 before its ECO stage began;
+  the two differ only in the ECO's routing (`runs/019-eco1.rst`).
 - The post-route repair's own routing path (delay cells, then routing the changed
   nets on the whole database, `flow/eco_route.tcl`) stays unproven: it stops in
   `repair_design` with RSZ-0074 on routed databases, and it routes on the whole
@@ -132,9 +130,11 @@ Open:
 ## Repeatability
 
 On one machine the flow repeats bit for bit at 8 threads: the release build of run 015,
-made in a clean clone, and the working tree gave clock-tree, routed and final databases
-with the same SHA-256 (`979e6516...`, `151165ff...`, `e07c5aeb...`), and the two GDS
-files differ only in their header dates. A clean build of release 1.0 on another machine
+made in a clean clone, the working tree, and run 019's clean clone gave clock-tree,
+routed and final databases with the same SHA-256 (`979e6516...`, `151165ff...`,
+`e07c5aeb...`), and run 015's two GDS files differ only in their header dates. The ECO stage repeats as well: run 019's trial on the working tree's
+release 1.0 build and its clean clone gave the same routed and final ECO databases
+(`7a321b15...`). A clean build of release 1.0 on another machine
 gave the same clock-tree database and every sign-off figure of run 015, with SIGNOFF
 PASS and the project's own checks passing, but a different routed database
 (`9fb01942...`) and so a different final one (`c0c50d6a...`). Its routed DEF was not
@@ -185,8 +185,8 @@ lock,design,bench` on the patched copy, then synthesis, floorplan, scan swap and
 placement with their checks, the floorplan and scan check with its failing
 demonstration, and `signoff run --early` on the placed database. It took 13 minutes on a
 clean clone. `make signoff` rebuilds release 1.0 to the GDS, then ECO 1, and runs both
-sign-off configurations and the project's own checks on both; release 1.0 alone takes
-about three hours on 8 threads, and the ECO stage about two more, so it runs outside
-CI. `make signoff SIGNOFF_FLAGS="--release"` applies the release bars in the same
+sign-off configurations and the project's own checks on both; release 1.0 with its
+sign-off and checks takes about three hours on 8 threads, and the ECO with its sign-off
+and checks about four more (run 019), so it runs outside CI. `make signoff SIGNOFF_FLAGS="--release"` applies the release bars in the same
 sign-off runs; the sign-off command refuses `--record` together with `--release`, so
 figures are recorded in a run of their own.
