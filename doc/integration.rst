@@ -323,7 +323,8 @@ final layout of the release run 015 (``build/flow/final/clocks_*.txt``,
      - the register port and the MBIST result registers
    * - both, overlapping
      - 4 ``clk_reg`` cycles of overlap
-     - everything, with the epoch cleared to 0
+     - everything, with the epoch cleared to 0. A reset asserted less than 3 ``clk_core``
+       cycles after the other is released counts as an overlap and can clear the epoch.
 
 An overlap of the two resets is a full reset of the port, so you must reset the fabric's
 read path with it. A core reset alone leaves reads in flight, whose completions the block
@@ -636,7 +637,10 @@ The sequence after traffic is:
        because ``mbist_en`` was not yet seen or a read was still outstanding, and you
        repeat this step.
    * - 4
-     - Read MBIST_CONTROL until bit 1 reads 1, or wait for ``mbist_done`` to rise.
+     - Read MBIST_CONTROL until bit 1 reads 1. For the first run after a register reset
+       you can wait for ``mbist_done`` to rise instead. ``mbist_done`` stays high from an
+       earlier run until ``rst_reg_n`` is asserted, so for a later run you wait for
+       MBIST_CONTROL bit 1.
      - Bit 2 and ``mbist_fail`` show whether any macro failed.
    * - 5
      - Read MBIST_FAILED (0x084), then MBIST_RESULT m (0x100 + 4m) for m from 0 to 16.

@@ -74,8 +74,8 @@ Doorbell
      - ``clk_core``
      - bits 9:0 queue number, bits 31:16 new PI, other bits ignored
 
-``db_ready`` is low in reset, during the sweep and while ``mbist_en`` is high, and it
-falls while the doorbell queue of any bank is nearly full.
+``db_ready`` is low in reset, during the sweep and while ``mbist_en`` is in effect (see
+`Test`_), and it falls while the doorbell queue of any bank is nearly full.
 
 Read request
 ~~~~~~~~~~~~
@@ -142,7 +142,7 @@ Completion
      - 32 bytes of the read in address order, byte k in bits 8k+7:8k
 
 ``cpl_ready`` is low while the core is in reset and while a pool bank's write queue
-cannot take another beat. It stays high in MBIST mode.
+cannot take another beat. It stays high while ``mbist_en`` is in effect (see `Test`_).
 
 Segment bus
 ~~~~~~~~~~~
@@ -201,6 +201,10 @@ Segment bus
 the port as usual, so ``seg_valid`` can be high for up to 16 cycles with ``seg_ready``
 high after ``mbist_en`` rises.
 
+A core reset, and ``mbist_en`` rising, can end the stream inside a segment or WQE, whose
+rest is never sent. The transport engine drops a WQE that is open when ``rst_core_n`` is
+asserted.
+
 Register port
 ~~~~~~~~~~~~~
 
@@ -249,7 +253,8 @@ for exactly one cycle. ``reg_req`` must be low in the cycle after ``reg_ack``, a
 transfer may start in the cycle after that. ID and the MBIST result registers answer
 within 3 ``clk_reg`` cycles. Every other register is a transfer to the core, which is
 performed once the core is out of reset and its sweep has ended, and then answers within
-12 ``clk_reg`` cycles.
+12 ``clk_reg`` cycles. Both bounds are counted from the ``clk_reg`` edge that first
+samples ``reg_req`` high to the edge that raises ``reg_ack``.
 
 Test
 ~~~~
@@ -292,6 +297,13 @@ Test
      - out
      - ``clk_reg``
      - the last run found a failure in some macro
+
+``mbist_en`` takes effect at the third ``clk_core`` edge after it changes, or at the
+fourth if it changes within the setup window of the first. ``db_ready`` falls or rises at
+that edge, and ``cpl_ready`` stays high from there while ``mbist_en`` is high.
+
+``mbist_done`` stays high from an earlier run until ``rst_reg_n`` is asserted, so for a
+later run you wait for MBIST_CONTROL bit 1.
 
 Registers
 ---------
@@ -380,7 +392,7 @@ register is ignored. Bits not listed read as 0.
      - R
      - register reset
      - bit 31 fail, bits 23:16 first failing address, bits 6:0 lowest failing bit at
-       that address
+       that address, 0 for a macro that passed
 
 Macro numbers m are 0 to 3 for the contexts, 4 to 7 for the ready lists, 8 to 15 for the
 pool (bank 0 slices 0 to 3, then bank 1 slices 0 to 3) and 16 for the slot metadata.
@@ -440,10 +452,12 @@ QUEUE_STATUS
 MBIST_CONTROL
    A write with bit 0 set asks for a run. The core starts it only if ``mbist_en`` is
    high and no read is outstanding, else it sets bit 3 and starts nothing. Each start
-   request clears bit 3 first. Bit 1 is set when a run ends and cleared when the next
-   run starts or by a core reset, and bit 2 is set with it if the run found a failure.
-   MBIST_FAILED and MBIST_RESULT keep the last run's results until the next run ends or
-   a register reset.
+   request clears bit 3 first. A start request during a run restarts it. Bit 1 is set
+   when a run ends and cleared when the next run starts or by a core reset, and bit 2 is
+   set with it if the run found a failure. MBIST_FAILED and MBIST_RESULT keep the last
+   run's results until the next run ends or a register reset. A run that ends before
+   ``rst_reg_n`` is released, give or take one ``clk_reg`` cycle, has its results
+   cleared with the result registers, and MBIST_CONTROL still shows it.
 
 Where requests meet
 -------------------
@@ -511,7 +525,9 @@ Where requests meet
      - The epoch flips, and their completions are accepted, dropped and counted as
        stale.
    * - both resets overlapping
-     - Full reset, the epoch is cleared to 0. You must reset the fabric's read path too.
+     - Full reset, the epoch is cleared to 0. You must reset the fabric's read path with
+       it. A reset asserted less than 3 ``clk_core`` cycles after the other is released
+       counts as an overlap and can clear the epoch.
    * - core reset while a read request is on the pins
      - ``rdreq_valid`` falls at once. A request taken at the edge of the assertion was
        issued in the old epoch, and its completions are dropped as stale.

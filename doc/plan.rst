@@ -98,6 +98,12 @@ read-modify-write of its context.
 A batch therefore never passes PI or the next 256-byte boundary, also across the index
 wrap. Register writes never change the scheduled bit.
 
+The issuer's fetch rate is not specified, either for one bank or over all four banks.
+It is bounded by the context banks. Each bank performs at most two read-modify-writes per
+four-cycle frame, shared between doorbells, fetch updates and register-port accesses, so
+the queues of one bank get at most two fetches per frame, and fewer while the bank takes
+doorbells.
+
 Read requests and completions
 -----------------------------
 
@@ -113,7 +119,7 @@ Read requests and completions
    * - 79:73
      - zero
    * - 86:80
-     - tag, bit 86 the epoch and bits 85:80 the tag number
+     - tag, bit 86 the epoch and bits 85:80 the tag number, 0 to ``TAGS`` - 1
    * - 95:87
      - zero
 
@@ -126,7 +132,8 @@ cycles in which ``cpl_ready`` is high.
 A completion whose epoch differs from the live epoch is accepted and dropped, and counted
 as stale. A completion of the live epoch whose tag is not outstanding is accepted,
 dropped and counted as unexpected. The engine ends a read after 2N beats, and a
-``cpl_last`` on any other beat is counted as unexpected.
+``cpl_last`` on any other beat is counted as unexpected. Such a beat is otherwise taken
+as that beat of the read.
 
 WQE format
 ----------
@@ -348,8 +355,10 @@ asserted.
        registers and the epoch are kept.
    * - both, overlapping
      - 4 ``clk_reg`` cycles together
-     - Full reset of the port. The epoch is cleared to 0. The fabric delivers no
-       completion of an earlier read.
+     - Full reset of the port. The epoch is cleared to 0, and you must reset the
+       fabric's read path with it, so that it delivers no completion of an earlier read.
+       A reset asserted less than 3 ``clk_core`` cycles after the other is released
+       counts as an overlap and can clear the epoch.
 
 The lengths are set by what each reset must clear.
 
@@ -364,16 +373,18 @@ The lengths are set by what each reset must clear.
   acknowledge, which is 25 ns at most. The register side then starts no transfer before
   it sees that acknowledge low.
 * Overlapping resets must overlap by 4 ``clk_reg`` cycles so that the core samples the
-  register reset while its own reset is asserted. Any overlap can clear the epoch, so
-  the system must treat every overlap as a full reset and reset the fabric's read path
-  with it.
+  register reset while its own reset is asserted. The epoch is cleared in every cycle in
+  which both synchronized reset levels are high, and each level stays high for two
+  ``clk_core`` edges after its pin is released. A shorter overlap, or a reset asserted
+  soon after the other is released, can therefore clear the epoch, which is why the
+  table counts it as an overlap.
 
-No port accepts a transfer while the logic behind it is in reset. ``db_ready`` and
-``rdreq_valid`` fall as soon as ``rst_core_n`` is asserted, and ``db_ready``,
-``rdreq_valid`` and ``seg_valid`` stay low until the sweep ends. ``cpl_ready`` is low
-while the core is in reset. ``reg_ack`` falls as soon as ``rst_reg_n`` is asserted and
-stays low while it is asserted. A register transfer to the core waits until the core is
-out of reset and its sweep has ended.
+No port accepts a transfer while the logic behind it is in reset. ``db_ready``,
+``rdreq_valid``, ``seg_valid`` and ``cpl_ready`` fall as soon as ``rst_core_n`` is
+asserted. ``db_ready``, ``rdreq_valid`` and ``seg_valid`` stay low until the sweep ends,
+and ``cpl_ready`` until the core is out of reset. ``reg_ack`` falls as soon as
+``rst_reg_n`` is asserted and stays low while it is asserted. A register transfer to the
+core waits until the core is out of reset and its sweep has ended.
 
 A core reset alone can leave reads in flight at the host. Their tags carry the old
 epoch, so their completions are accepted and dropped as stale. A second core reset must
@@ -707,8 +718,9 @@ the wire. Each sending interface (read request, segment bus) has an output regis
 a skid register. The ready input goes straight to one flip-flop that says the skid
 register is full, and the pins are driven through a 2:1 mux whose select comes from that
 flip-flop. Upstream logic stalls on the registered ready, so the ready pin never fans out
-to the wide data registers. ``db_ready`` and ``rdreq_valid`` are also gated by the
-asserted core reset, and ``reg_ack`` by the asserted register reset.
+to the wide data registers. ``db_ready``, ``rdreq_valid``, ``seg_valid`` and
+``cpl_ready`` are gated by the asserted core reset, and ``reg_ack`` by the asserted
+register reset.
 
 Every input, the clocks included, is assumed to be driven by a ``BUFx4f_ASAP7_75t_R``,
 and every output to drive 4 fF, which is the fabric's input register and about 20 um of

@@ -103,11 +103,12 @@ Checks
      - ``rdreq_valid`` and ``seg_valid`` stay high with unchanged data until taken,
        in every mode, except when a core reset withdraws them
    * - core reset
-     - ``db_ready`` and ``rdreq_valid`` are low in the cycle in which ``rst_core_n`` is
-       asserted, ``seg_valid`` and ``cpl_ready`` from the next edge on, and
-       ``rdreq_valid`` and ``seg_valid`` stay low until ``db_ready`` rises. It rises at
-       the 258th edge after the first edge that samples ``rst_core_n`` high. A beat
-       taken at the edge of the assertion is not compared.
+     - ``db_ready``, ``rdreq_valid``, ``seg_valid`` and ``cpl_ready`` are low in the
+       cycle in which ``rst_core_n`` is asserted (the bench checks ``seg_valid`` and
+       ``cpl_ready`` from the next edge on), and ``rdreq_valid`` and ``seg_valid`` stay
+       low until ``db_ready`` rises. It rises at the 258th edge after the first edge that
+       samples ``rst_core_n`` high. A beat taken at the edge of the assertion is not
+       compared.
    * - register reset
      - ``reg_ack`` is low in every cycle with ``rst_reg_n`` low
    * - idle queues
@@ -118,11 +119,11 @@ Checks
        and MBIST_RESULT answer within 3 ``clk_reg`` cycles, and the other registers
        within 12 once the core is ready.
    * - MBIST mode
-     - ``db_ready`` is low from the fifth cycle with ``mbist_en`` high. A read request
-       or segment beat already on its way may still leave, but none appears after 16
-       cycles in which ``mbist_en`` and the port's ready are both high. ``mbist_done``
-       rises 2,560 to 2,620 ``clk_core`` cycles after the acknowledge of the start
-       write.
+     - ``db_ready`` is low from the fourth ``clk_core`` edge after ``mbist_en`` rises,
+       the latest that :doc:`interface` allows. A read request or segment beat already
+       on its way may still leave, but none appears after 16 cycles in which
+       ``mbist_en`` and the port's ready are both high. ``mbist_done`` rises 2,560 to
+       2,620 ``clk_core`` cycles after the acknowledge of the start write.
    * - idle
      - At the end of each phase every posted WQE has left, no read is outstanding, and
        nothing moves for 64 more cycles. STATUS shows ready, the live epoch and the

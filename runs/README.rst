@@ -203,5 +203,5 @@ Other records:
   by ``signoff run --only slack --record``. Every other figure of run 015 equals run
   014's, apart from the simulator's run time. The rows named ``wqe_engine-eco1`` are
   ECO 1's, written by ``signoff run signoff/wqe_engine_eco1.toml --record`` on run
-  017's first-pass layout; the layouts of runs 018 and 019 keep them within the
-  check's 2%.
+  017's layout, with the setup slack, hold slack and wire length then set to run 019's
+  figures to the precision of its record (``019-eco1.rst``).

@@ -27,11 +27,11 @@ wqe_engine-eco1,core_area_um2,46153
 wqe_engine-eco1,die_area_um2,46537
 wqe_engine-eco1,excepted_endpoints,1382
 wqe_engine-eco1,exceptions,11
-wqe_engine-eco1,hold_slack_ns,0.008245
+wqe_engine-eco1,hold_slack_ns,0.0070
 wqe_engine-eco1,max_delays_ns,1
 wqe_engine-eco1,period_ns,1
 wqe_engine-eco1,power_mw,105.866
-wqe_engine-eco1,setup_slack_ns,0.041118
+wqe_engine-eco1,setup_slack_ns,0.0382
 wqe_engine-eco1,synth_cells,52536
 wqe_engine-eco1,timed_endpoints,98378
-wqe_engine-eco1,wire_length_um,536410
+wqe_engine-eco1,wire_length_um,536441

@@ -54,7 +54,7 @@ that involves them is an estimate.
 | segment bus rate | at least 900 beats per 1,000 cycles | 971 (workload run), 982 interleaved | 971, 982 | bench |
 | context bank rate | at least 490 RMWs per 1,000 cycles on a saturated bank | 500 | 500 | bench |
 | pool read to segment pins | at most 7 cycles (first beat 6) | 7 and 6, held by RTL assertions | the same | bench |
-| MBIST | every macro at 1.0 GHz, failing bit against its own macro | all 17 macros; 2,561 cycles on the RTL and both netlists | the same | bench, gatesim |
+| MBIST | every macro at 1.0 GHz, failing bit against its own macro | all 17 macros; a run of 2,565 `clk_core` cycles (2,561 by the testbench's count from its sample of `reg_ack`) on the RTL and both netlists | the same | bench, gatesim |
 | counters and ID (ECO 1) | a write clears a counter, no event lost, ID 0x5751_0002 | (revision 1) | 12 of 12 runs pass on the patched RTL and both netlists; every run fails on release 1.0's RTL | bench, gatesim |
 | equivalence | final netlist equal to the synthesized one and to the RTL | pass | pass: 15,433 registers and 411 outputs proved | signoff equiv, rtl |
 | cells | about 50,000, ceiling 100,000 | 52,749 after synthesis, 72,322 placed | 52,536 after resynthesis; 301 added (295 of the cone, 6 buffers), 236 removed, 20 new cells sized | signoff size, frozen |
