@@ -37,11 +37,12 @@ foreach corner {SS FF} {
 }
 
 # Load one mode. Constraints read into one session add up, so before shift mode, which
-# times both clocks as one, the BIST case analysis and every exception between the two
-# clocks are taken off.
+# times both clocks as one, the BIST and scan-enable case analysis and every exception
+# between the two clocks are taken off.
 proc load_mode {mode} {
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports mbist_en]
+    unset_case_analysis [get_ports scan_en]
     foreach from [all_clocks] {
       foreach to [all_clocks] {
         if {$from ne $to} {

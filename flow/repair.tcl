@@ -3,8 +3,8 @@
 # Repair each mode in turn at both corners, setup first, and leave the functional mode
 # loaded. The functional mode comes first, since its setup is the tightest and a hold
 # buffer placed for another mode must not break it. Constraints read into one session
-# add up, so before shift mode, which times both clocks as one, the BIST case analysis
-# and every exception between the two clocks are taken off.
+# add up, so before shift mode, which times both clocks as one, the BIST and scan-enable
+# case analysis and every exception between the two clocks are taken off.
 #
 # For hold, the resizer would pick its buffer from a pruned list of plain buffers, so
 # the list is opened and the HB delay cells are freed. The 1,350 macro inputs, which
@@ -15,6 +15,7 @@ proc repair_modes {stage parasitics hold_margin} {
   foreach mode {func mbist shift} {
     if {$mode eq "shift"} {
       unset_case_analysis [get_ports mbist_en]
+      unset_case_analysis [get_ports scan_en]
       foreach from [all_clocks] {
         foreach to [all_clocks] {
           if {$from ne $to} {

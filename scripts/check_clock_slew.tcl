@@ -204,10 +204,11 @@ proc worst_slew {pin corner} {
 set verdict PASS
 foreach mode $modes {
 
-  # Shift mode times both clocks as one, so the BIST case analysis and the exceptions
-  # between the clocks, left from the modes before, are taken off.
+  # Shift mode times both clocks as one, so the BIST and scan-enable case analysis and
+  # the exceptions between the clocks, left from the modes before, are taken off.
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports mbist_en]
+    unset_case_analysis [get_ports scan_en]
     foreach from [all_clocks] {
       foreach to [all_clocks] {
         if {$from ne $to} {
