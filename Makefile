@@ -220,21 +220,28 @@ $(WORST)/worst_%.txt: $(FLOW)/final/wqe_engine.odb scripts/worst_paths.tcl $(SDC
 
 worst: $(foreach mode,func mbist shift,$(WORST)/worst_$(mode)_SS.txt $(WORST)/worst_$(mode)_FF.txt)
 
-# Every stage to GDS, then the full sign-off run and the project's own checks. Both
-# always run, and the target fails if either does.
+# The released design: every stage to GDS, then its sign-off run and the project's own
+# checks, which always both run, and the target fails if either does.
 # SIGNOFF_FLAGS="--release" applies the release bars in the same run.
 SIGNOFF_FLAGS ?=
-# Release 1.0 first, then ECO 1 on its final database, each with its own sign-off
-# configuration and the project's own checks. A failure of one part does not stop the
-# others, and the target fails if any part does.
-signoff: final views
+.PHONY: signoff-release
+signoff-release: final views
 	@status=0; \
 	signoff run signoff/wqe_engine.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
-	$(MAKE) --no-print-directory eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-views || status=1; \
-	signoff run signoff/wqe_engine_eco1.toml --out build/signoff/eco1 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-own-eco1 || status=1; \
+	exit $$status
+
+# The current design, ECO 2 laid out anew: release 1.0's floorplan for the frozen ports,
+# pins and outline, the layout and its views, the sign-off run and the project's own
+# checks. A failure of one part does not stop the others, and the target fails if any
+# part does.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory $(FLOW)/floorplan/wqe_engine.odb || status=1; \
+	$(MAKE) --no-print-directory eco2 || status=1; \
+	$(MAKE) --no-print-directory eco2-views || status=1; \
+	signoff run signoff/wqe_engine_eco2.toml --out build/signoff/eco2 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-own-eco2 || status=1; \
 	exit $$status
 
 # floorplan and scan targets on the placed database
@@ -257,10 +264,9 @@ early: $(FLOW)/place/wqe_engine.odb
 ci-flow: synth floorplan scan place check-floorplan test-check-floorplan test-flow-checks early
 
 ci:
-	signoff run signoff/wqe_engine.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco1-src
-	signoff run signoff/wqe_engine_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1
-	$(MAKE) ci-flow
+	$(MAKE) eco2-src
+	signoff run signoff/wqe_engine_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco2
+	$(MAKE) eco2-ci-flow
 
 # regenerate the pin order from the RTL ports
 pins:
@@ -462,3 +468,59 @@ eco1-views: $(ECO1)/final/wqe_engine.gds
 	@$(MAKE) --no-print-directory views FLOW=$(ECO1) VIEWS=$(ECO1)/views VIEWS_DB=$(ECO1)/final/wqe_engine.odb VIEWS_GDS=$(ECO1)/final/wqe_engine.gds
 	@if cmp -s $(ECO1)/views/wqe_engine.lef views/wqe_engine.lef; then echo "eco1: LEF equal to release 1.0's views/wqe_engine.lef"; \
 	else diff $(ECO1)/views/wqe_engine.lef views/wqe_engine.lef | head -20; echo "eco1: LEF differs from release 1.0's"; exit 1; fi
+
+# ECO 2 on release 1.1: the patched copy of the RTL, bench and constraints, with ECO 1's
+# patches applied first
+ECO2 ?= build/eco2
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+export ECO2
+
+$(ECO2)/src/inputs.sha: $(RTL) $(wildcard tb/*.sv) $(SDC) $(ECO1_PATCHES) $(ECO2_PATCHES) FORCE
+	$(call stamp)
+
+$(ECO2)/src/applied: $(ECO2)/src/inputs.sha
+	@rm -rf $(ECO2)/src/rtl $(ECO2)/src/tb $(ECO2)/src/constraints
+	@cp -r rtl tb constraints $(ECO2)/src/
+	@for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do \
+	  echo "eco2: applying $$patch"; \
+	  patch -d $(ECO2)/src -p1 --no-backup-if-mismatch -s -i $(CURDIR)/$$patch || exit 1; \
+	done
+	@touch $@
+
+.PHONY: eco2-src
+eco2-src: $(ECO2)/src/applied
+
+# ECO 2 as one new layout: the release flow on the patched copy. The flow's scripts read
+# constraints/ from the folder they run in, so the layout is made in a folder that links
+# every part of the project except constraints/, which is the patched copy.
+ECO2_ROOT := $(ECO2)/root
+ECO2_RTL = $(ECO2)/src/rtl/wqe_pkg.sv $(filter-out $(ECO2)/src/rtl/wqe_pkg.sv,$(sort $(wildcard $(ECO2)/src/rtl/*.sv)))
+ECO2_LINKS := Makefile flow scripts views models model tests tb eco signoff
+ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2_ROOT) FLOW=$(ECO2) RTL="$(ECO2_RTL)" VIEWS=$(ECO2)/views CHECKS=$(ECO2)/checks WORST=$(ECO2)/worst
+
+$(ECO2_ROOT)/linked: | $(ECO2)/src/applied
+	@rm -rf $(ECO2_ROOT)
+	@mkdir -p $(ECO2_ROOT)
+	@for part in $(ECO2_LINKS); do ln -s $(CURDIR)/$$part $(ECO2_ROOT)/$$part; done
+	@ln -s $(CURDIR)/$(ECO2)/src/constraints $(ECO2_ROOT)/constraints
+	@ln -s $(CURDIR)/build $(ECO2_ROOT)/build
+	@touch $@
+
+.PHONY: eco2 eco2-views eco2-global check-own-eco2 eco2-ci-flow
+# every stage to global routing, the detailed router's input
+eco2-global: $(ECO2_ROOT)/linked
+	@$(ECO2_MAKE) $(ECO2)/route/global.odb
+
+eco2: $(ECO2_ROOT)/linked
+	@$(ECO2_MAKE) final
+
+eco2-views: $(ECO2_ROOT)/linked
+	@$(ECO2_MAKE) views
+
+check-own-eco2: $(ECO2_ROOT)/linked
+	@$(ECO2_MAKE) check-own
+
+# synthesis to placement with its checks, and the early sign-off of its constraints
+eco2-ci-flow: $(ECO2_ROOT)/linked
+	@$(ECO2_MAKE) synth floorplan scan place check-floorplan test-check-floorplan test-flow-checks
+	signoff run signoff/wqe_engine_eco2.toml --early $(ECO2)/place/wqe_engine.odb

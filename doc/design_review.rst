@@ -241,3 +241,59 @@ E7 came later, from the clock transition of run 018's layout (``runs/018-eco1.rs
        (``flow/eco1_route.py``). Met on run 019's layout: 2 such nets with 0.1 um on
        the next track, worst clock transition 70.0 ps at SS, as in release 1.0.
      - ``make check-clock-slew`` and ``build/eco1/final/ndr.txt``, run 019
+
+ECO 2
+-----
+
+ECO 2 mends three faults of release 1.1's logic and one gap in its constraints, each
+found on release 1.1 and each held by a test that fails there and passes on the mended
+RTL (:doc:`verification`). It is laid out anew on the release flow, since its sign-off
+chain on release 1.1's layout (release 1.0, ECO 1, ECO 2) would take longer than one
+rebuild can be given here (``runs/020-eco2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - With ``rdreq_ready`` low, a queue disabled after its fetches had updated FI read
+       QUEUE_STATUS 0 while STATUS counted its reads as outstanding, and its reads were
+       issued after software had been told that it could free the ring. The busy bit
+       came from pool slots alone, which a read takes only at its issue.
+     - serious
+     - The busy bit also covers a fetch from its context update through the fetch
+       result register, the request queue, the issue record and the back unit's copy
+       of it, each matched against QUEUE_SELECT and registered with the slot search,
+       so that it has no gap before the slot is taken (``eco/eco2/rtl.patch``).
+     - bench ``registers``
+   * - F2
+     - After ``mbist_en`` fell in the middle of a BIST run, the doorbell, read-request
+       and segment ports reopened before any core reset, and the decoder sent beats
+       built from the overwritten pool.
+     - serious
+     - The core-ready flag, which gates doorbells and fetches, falls when a run starts
+       and rises again only after the sweep of the next core reset, and it now also
+       gates the decoder's pool reads. Register accesses still wait for the sweep alone.
+     - bench ``mbist``
+   * - F3
+     - A core reset shortly after a BIST run ended raised ``mbist_done`` with
+       ``mbist_fail``, MBIST_FAILED and MBIST_RESULT at 0, because the reset cleared
+       the comparators' results before the register side copied them.
+     - serious
+     - A core reset no longer clears the comparators' results, which the next run's
+       start clears, so a reset near the end of a run either loses the run or keeps its
+       results.
+     - bench ``mbist_fault``
+   * - F4
+     - ``scan_en`` was a constant in every mode, so its paths to the scan flops' SE pins
+       and the clock gates' test enables had no setup or hold check at any corner, in
+       the block or in its hand-off views.
+     - minor
+     - ECO 2's shift constraints leave ``scan_en`` free with its 4 ns input budget, and
+       the flow repairs and sign-off times it in shift mode at SS, TT and FF.
+     - signoff slack, run 020

@@ -49,9 +49,12 @@ You run every command from the repository's root. The flow needs the installed
    * - ``make final``
      - ``build/flow/final/wqe_engine.odb``, DEF, SPEF, GDS and the timing reports
    * - ``make signoff``
-     - every stage of release 1.0 to the GDS and its views, then ECO 1 (below), then
-       ``signoff run`` of ``signoff/wqe_engine.toml`` and of
-       ``signoff/wqe_engine_eco1.toml``, ``make check-own`` and ``make check-own-eco1``
+     - the current design, ECO 2 laid out anew (below): release 1.0's floorplan for
+       the frozen pins, every stage of ECO 2 to the GDS and its views,
+       ``signoff run signoff/wqe_engine_eco2.toml`` and ``make check-own-eco2``
+   * - ``make signoff-release``
+     - every stage of release 1.0 to the GDS and its views, ``signoff run
+       signoff/wqe_engine.toml`` and ``make check-own``
    * - ``make check-own``
      - the project's own checks on the final database (see below)
    * - ``make views``
@@ -297,6 +300,55 @@ The stage runs in these steps, each with its log in its own folder:
 ``signoff/wqe_engine_eco1.toml`` from ``cones.json``. The configuration includes the
 same locked limits as release 1.0, names the patched copy through
 ``eco/eco1/design.json``, and starts ``[frozen]`` from release 1.0's final database.
+
+ECO 2
+-----
+
+ECO 2 (QUEUE_STATUS busy over fetches in flight, ports closed from a BIST run's start
+until the next core reset, BIST results kept through a core reset, and ``scan_en``
+timed in shift mode) is laid out anew by the release flow. Its patches change the RTL,
+the bench and the shift constraints, and ``make eco2-src`` applies them after ECO 1's
+to copies of ``rtl/``, ``tb/`` and ``constraints/`` in ``build/eco2/src/``.
+
+The flow's scripts read ``constraints/`` from the folder they run in, so the layout is
+made in ``build/eco2/root/``, which links every part of the repository except
+``constraints/``, which links the patched copy. Every stage, its stamp and its reports
+are those of the release flow, with ``FLOW=build/eco2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make eco2-src``
+     - ``build/eco2/src/``: copies of ``rtl/``, ``tb/`` and ``constraints/`` with
+       ``eco/eco1/*.patch`` and then ``eco/eco2/*.patch`` applied
+   * - ``make eco2``
+     - ``build/eco2/``: every stage from synthesis to the final database, DEF, SPEF,
+       GDS and timing reports
+   * - ``make eco2-global``
+     - the same up to ``build/eco2/route/global.odb``
+   * - ``make eco2-views``
+     - the hand-off views in ``build/eco2/views``
+   * - ``make check-own-eco2``
+     - the project's own checks on ECO 2's layout, netlist and RTL
+   * - ``make eco2-ci-flow``
+     - synthesis to placement with the floorplan and flow checks and the early
+       sign-off, as CI runs them
+
+ECO 2's shift constraints set no case analysis, so ``scan_en`` is timed from its 4 ns
+input budget to every scan flop's SE pin and every clock gate's test enable, and the
+clock gates pass the shift clock. Shift mode then also times the functional paths at
+10 ns, with ``clk_core`` and ``clk_reg`` as one clock. A session that loads several
+modes takes the case analysis on ``scan_en`` off before it reads the shift constraints,
+as it does for ``mbist_en`` (``flow/repair.tcl``, ``flow/eco.tcl``,
+``scripts/check_clock_slew.tcl``). Release 1.0's shift constraints set the case
+analysis again after that, so its shift mode is loaded as before.
+
+``signoff/wqe_engine_eco2.toml`` includes the same locked limits, names the patched
+copy through ``eco/eco2/design.json`` and its constraints per mode, and starts
+``[frozen]`` from release 1.0's floorplan database, whose ports, pins, pin order and
+outline release 1.0's and 1.1's final layouts keep.
 
 Macro placement
 ---------------

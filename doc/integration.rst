@@ -615,7 +615,8 @@ Running BIST
 
 BIST is an offline test of all 17 macros at speed. You run it at the register port, and a
 run leaves the memories and the queue state meaningless, so a core reset must follow it.
-The sequence after traffic is:
+From the start of a run until that reset the doorbell, read-request and segment ports
+stay closed, also after ``mbist_en`` falls. The sequence after traffic is:
 
 .. list-table::
    :header-rows: 1

@@ -74,8 +74,9 @@ Doorbell
      - ``clk_core``
      - bits 9:0 queue number, bits 31:16 new PI, other bits ignored
 
-``db_ready`` is low in reset, during the sweep and while ``mbist_en`` is in effect (see
-`Test`_), and it falls while the doorbell queue of any bank is nearly full.
+``db_ready`` is low in reset, during the sweep, while ``mbist_en`` is in effect (see
+`Test`_) and from the start of a BIST run until the next core reset, and it falls while
+the doorbell queue of any bank is nearly full.
 
 Read request
 ~~~~~~~~~~~~
@@ -103,6 +104,10 @@ Read request
      - out
      - ``clk_core``
      - address, length and tag as given in :doc:`plan`
+
+``rdreq_valid`` is low in reset and during the sweep, and from the start of a BIST run
+until the next core reset. While ``mbist_en`` is high, reads that were popped before it
+rose are still sent.
 
 Completion
 ~~~~~~~~~~
@@ -199,7 +204,9 @@ Segment bus
 ``seg_valid`` is low from the assertion of ``rst_core_n`` until the sweep ends. While
 ``mbist_en`` is high the decoder starts no new pool read, but beats already read leave
 the port as usual, so ``seg_valid`` can be high for up to 16 cycles with ``seg_ready``
-high after ``mbist_en`` rises.
+high after ``mbist_en`` rises. From the start of a BIST run until the next core reset
+the decoder starts no pool read at all, even after ``mbist_en`` falls, because the run
+has overwritten the pool.
 
 A core reset, and ``mbist_en`` rising, can end the stream inside a segment or WQE, whose
 rest is never sent. The transport engine drops a WQE that is open when ``rst_core_n`` is
@@ -270,8 +277,8 @@ Test
    * - ``scan_en``
      - 1
      - in
-     - static
-     - scan shift enable, 0 in function and MBIST
+     - shift
+     - scan shift enable, held at 0 in function and MBIST
    * - ``scan_in``
      - 20
      - in
@@ -300,7 +307,10 @@ Test
 
 ``mbist_en`` takes effect at the third ``clk_core`` edge after it changes, or at the
 fourth if it changes within the setup window of the first. ``db_ready`` falls or rises at
-that edge, and ``cpl_ready`` stays high from there while ``mbist_en`` is high.
+that edge, and ``cpl_ready`` stays high from there while ``mbist_en`` is high. Once a BIST
+run has started, ``db_ready``, ``rdreq_valid`` and ``seg_valid`` stay low until the next
+core reset, also after ``mbist_en`` falls, since the run leaves every queue, pool and slot
+state meaningless.
 
 ``mbist_done`` stays high from an earlier run until ``rst_reg_n`` is asserted, so for a
 later run you wait for MBIST_CONTROL bit 1.
@@ -446,8 +456,11 @@ CTX_COMMAND
 
 QUEUE_STATUS
    A read returns the scheduled bit of queue QUEUE_SELECT and its busy bit, which is set
-   while the queue has a read outstanding or data in the pool. You can free a queue's
-   ring memory once a write has disabled it and both bits read 0.
+   while the queue has a read outstanding or data in the pool. A read counts as
+   outstanding from the context update of its fetch, which moves FI, until it has been
+   issued, and its data until it has left the pool. You can free a queue's ring memory
+   once a write has disabled it and both bits read 0, since no read of the ring can
+   follow.
 
 MBIST_CONTROL
    A write with bit 0 set asks for a run. The core starts it only if ``mbist_en`` is

@@ -428,9 +428,15 @@ r0 ascending, 10 operations a word, so a run takes 2,560 cycles. The collar sele
 ``mbist_en`` and the controller's run state together, so a change of the pin outside a
 run cannot switch a collar, and ``mbist_en`` falling during a run abandons it. Each
 macro's comparator keeps a fail flag, the first failing address and the lowest failing
-bit at that address. At the end the results are copied to ``clk_reg`` registers that
-only ``rst_reg_n`` clears, and ``mbist_done`` and ``mbist_fail`` show them. After
-``mbist_en`` has been high, you must apply ``rst_core_n`` before functional use.
+bit at that address. The next run's start clears them, and a core reset does not, so
+they stay stable from the end of a run until the next run starts. At the end the
+results are copied to ``clk_reg`` registers that only ``rst_reg_n`` clears, and
+``mbist_done`` and ``mbist_fail`` show them. A core reset near the end of a run
+therefore either loses the run, so that ``mbist_done`` does not rise for it, or leaves
+its results to be copied. After ``mbist_en`` has been high, you must apply
+``rst_core_n`` before functional use. A run overwrites every memory that the queue
+state points into, so from its start until the next core reset the doorbell,
+read-request and segment ports stay closed, also after ``mbist_en`` falls.
 
 Memories
 --------
@@ -610,7 +616,7 @@ port path must be clocked within 30 ps of that mean at every corner. Clock gates
      - ``scan_en`` 0, ``mbist_en`` 1
    * - ``shift``
      - both 10 ns
-     - ``scan_en`` 1
+     - none, so that ``scan_en`` is timed from its port budget
 
 Uncertainty is 30 ps for setup and 8 ps for hold in every mode. The slow corner is SS
 (0.63 V, 100 C) with 5% OCV, and hold is also checked at FF.

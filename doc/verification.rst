@@ -382,6 +382,65 @@ two drops there, never three or four. Only CPL_STALE is driven to 0xFFFF. The cl
 against a core reset is checked on CPL_STALE only, since for the other counters the
 reset alone explains a reading of 0.
 
+ECO 2 bench
+-----------
+
+ECO 2 adds to the bench by a patch, ``eco/eco2/tb.patch``, which ``make eco2-src``
+applies after ECO 1's patches to copies in ``build/eco2/src/``. The design description
+``eco/eco2/design.json`` names those copies and keeps the twelve runs. The new tests are
+written from :doc:`interface` and added to existing runs, and a port monitor is added to
+every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what the patch adds
+   * - every run
+     - From the acknowledge of a BIST start write until the next core reset,
+       ``seg_valid``, ``rdreq_valid`` and ``db_ready`` must stay low.
+   * - ``registers``
+     - Queues a and a + 1 of one block of four are enabled with 64-entry rings and
+       ``rdreq_ready`` is held low. Queue a is rung with 4 entries, queue a + 1 with 12
+       30 cycles later, and 60 cycles after that a CTX_COMMAND write disables a + 1.
+       QUEUE_STATUS is polled with the reads held, then with the read port open, until
+       both bits read 0. From that read on, no read request into the ring of a + 1 and
+       no beat of the queue may follow.
+   * - ``registers``
+     - The status sweep. In each of the four frame phases, 64 steps move a doorbell of
+       4 entries one ``clk_core`` cycle later against a QUEUE_STATUS read at a fixed
+       time, with a host latency of 20 cycles, so that the status read's context access
+       falls in every cycle from the pop through the context update, the wait in the
+       request queue and the issue to the data's leaving the pool. A read of both bits 0
+       must not be followed by a read request into the ring or a beat of the queue.
+   * - ``mbist``
+     - Runs abandoned by ``mbist_en`` 50 and 2,400 cycles after the start, with
+       ``seg_ready`` and ``rdreq_ready`` high and a doorbell offered. The ports must stay
+       closed for 3,000 cycles after ``mbist_en`` falls, and after a core reset traffic
+       through a fresh queue must pass the model.
+   * - ``mbist_fault``
+     - With the run's faults planted, 36 runs, each from a full reset, take a core
+       reset of 16 cycles at offsets from 24 cycles before to 11 cycles after the end of
+       the first run, 0.3 of a cycle off the edge. Whenever ``mbist_done`` rises,
+       ``mbist_fail``, MBIST_FAILED and all 17 MBIST_RESULT registers must give the full
+       report, and when it stays low, ``mbist_fail`` must stay low too.
+
+On release 1.1's RTL exactly the three runs that hold these tests fail: ``registers``
+(QUEUE_STATUS reads 0 with 4 reads outstanding and a read of the ring follows, and 4
+steps of each sweep phase read 0 before beats of the queue), ``mbist`` (``db_ready``
+rises 3 cycles after ``mbist_en`` falls, at both abandon times) and ``mbist_fault``
+(offsets 2,551 to 2,560 from the bench's sample of ``reg_ack`` raise ``mbist_done``
+with empty results). On the mended RTL all twelve pass, also with seeds 2 to 5 for the
+three runs.
+
+These tests have limits. The status sweep uses one batch of 4 entries, a single fetch,
+at one host latency, and a queue that stays scheduled across several fetches is held
+only by the disable test. The BIST monitor starts at the start write's acknowledge, a
+few cycles after the core accepts the start, where the older ``mbist_en`` checks hold
+the ports. Only two abandon times are tried, and none near the end of a run. The reset
+sweep uses one reset length and one fraction of a cycle, and a lost run is judged at the
+pins only.
+
 Limits
 ------
 
