@@ -245,11 +245,10 @@ E7 came later, from the clock transition of run 018's layout (``runs/018-eco1.rs
 ECO 2
 -----
 
-ECO 2 mends three faults of release 1.1's logic and one gap in its constraints, each
-found on release 1.1 and each held by a test that fails there and passes on the mended
-RTL (:doc:`verification`). It is laid out anew on the release flow, since its sign-off
-chain on release 1.1's layout (release 1.0, ECO 1, ECO 2) would take longer than one
-rebuild can be given here (``runs/020-eco2.rst``).
+ECO 2 mends three faults of release 1.1's logic and one gap in its constraints. Each
+logic fault is held by a test that fails on release 1.1's RTL and passes on the mended
+RTL (:doc:`verification`). ECO 2 is laid out anew by the release flow rather than as a
+change to release 1.1's layout (``runs/020-eco2.rst`` gives the reasons).
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/wqe_back.sv b/rtl/wqe_back.sv
---- a/rtl/wqe_back.sv	2026-12-26 15:09:36.508276493 +0000
-+++ b/rtl/wqe_back.sv	2026-12-26 15:09:36.513339697 +0000
+--- a/rtl/wqe_back.sv	2026-12-26 17:43:38.463949477 +0000
++++ b/rtl/wqe_back.sv	2026-12-26 17:43:38.470478530 +0000
 @@ -38,6 +38,8 @@
    // status
    input  logic [QUEUE_BITS-1:0] queue_select,
@@ -27,8 +27,8 @@ diff -ruN a/rtl/wqe_back.sv b/rtl/wqe_back.sv
      .row_layout(row_layout),
      .row_queue(row_queue),
 diff -ruN a/rtl/wqe_doorbell_intake.sv b/rtl/wqe_doorbell_intake.sv
---- a/rtl/wqe_doorbell_intake.sv	2026-12-26 15:09:36.506712540 +0000
-+++ b/rtl/wqe_doorbell_intake.sv	2026-12-26 15:09:36.512103559 +0000
+--- a/rtl/wqe_doorbell_intake.sv	2026-12-26 17:43:38.461102438 +0000
++++ b/rtl/wqe_doorbell_intake.sv	2026-12-26 17:43:38.470556356 +0000
 @@ -68,7 +68,9 @@
        .pop(take[b]),
        .valid(head_valid[b]),
@@ -41,8 +41,8 @@ diff -ruN a/rtl/wqe_doorbell_intake.sv b/rtl/wqe_doorbell_intake.sv
  
      // Keep room for the doorbell in the port register and one more accepted at the next edge,
 diff -ruN a/rtl/wqe_engine.sv b/rtl/wqe_engine.sv
---- a/rtl/wqe_engine.sv	2026-12-26 15:09:36.506762033 +0000
-+++ b/rtl/wqe_engine.sv	2026-12-26 15:09:36.512142492 +0000
+--- a/rtl/wqe_engine.sv	2026-12-26 17:43:38.461327570 +0000
++++ b/rtl/wqe_engine.sv	2026-12-26 17:43:38.468748025 +0000
 @@ -89,6 +89,8 @@
  
    // status toward the control unit
@@ -81,8 +81,8 @@ diff -ruN a/rtl/wqe_engine.sv b/rtl/wqe_engine.sv
      .wqe_bad(wqe_bad),
      .cpl_stale(cpl_stale),
 diff -ruN a/rtl/wqe_fetch_issuer.sv b/rtl/wqe_fetch_issuer.sv
---- a/rtl/wqe_fetch_issuer.sv	2026-12-26 15:09:36.507007603 +0000
-+++ b/rtl/wqe_fetch_issuer.sv	2026-12-26 15:09:36.512480516 +0000
+--- a/rtl/wqe_fetch_issuer.sv	2026-12-26 17:43:38.462362090 +0000
++++ b/rtl/wqe_fetch_issuer.sv	2026-12-26 17:43:38.468899519 +0000
 @@ -40,7 +40,11 @@
    input  logic tag_release_valid,
    input  logic [TAG_BITS-1:0] tag_release,
@@ -149,8 +149,8 @@ diff -ruN a/rtl/wqe_fetch_issuer.sv b/rtl/wqe_fetch_issuer.sv
      tags_used <= (TAG_BITS + 1)'(TAGS));
  
 diff -ruN a/rtl/wqe_front.sv b/rtl/wqe_front.sv
---- a/rtl/wqe_front.sv	2026-12-26 15:09:36.506893730 +0000
-+++ b/rtl/wqe_front.sv	2026-12-26 15:09:36.512325455 +0000
+--- a/rtl/wqe_front.sv	2026-12-26 17:43:38.461406789 +0000
++++ b/rtl/wqe_front.sv	2026-12-26 17:43:38.469160728 +0000
 @@ -34,6 +34,9 @@
  
    // status
@@ -189,8 +189,8 @@ diff -ruN a/rtl/wqe_front.sv b/rtl/wqe_front.sv
  
    one_fetch_result: assert property (@(posedge clk) disable iff (rst)
 diff -ruN a/rtl/wqe_front_fifo.sv b/rtl/wqe_front_fifo.sv
---- a/rtl/wqe_front_fifo.sv	2026-12-26 15:09:36.507166572 +0000
-+++ b/rtl/wqe_front_fifo.sv	2026-12-26 15:09:36.512650024 +0000
+--- a/rtl/wqe_front_fifo.sv	2026-12-26 17:43:38.462687210 +0000
++++ b/rtl/wqe_front_fifo.sv	2026-12-26 17:43:38.689507227 +0000
 @@ -11,7 +11,9 @@
    input  logic pop,
    output logic valid,
@@ -202,14 +202,18 @@ diff -ruN a/rtl/wqe_front_fifo.sv b/rtl/wqe_front_fifo.sv
  );
  
    localparam int DEPTH = 1 << POINTER_BITS;
-@@ -47,6 +49,14 @@
+@@ -47,6 +49,18 @@
    assign valid = count != '0;
    assign head = entries[read_pointer];
  
 +  // entries in use, from the read pointer on
++  // The distance is kept in a pointer-wide variable, so that it wraps as the pointers do.
++  logic [POINTER_BITS-1:0] distance [DEPTH];
++
 +  always_comb begin
 +    for (int e = 0; e < DEPTH; e++) begin
-+      occupied[e] = (POINTER_BITS + 1)'(POINTER_BITS'(e) - read_pointer) < count;
++      distance[e] = POINTER_BITS'(e) - read_pointer;
++      occupied[e] = {1'b0, distance[e]} < count;
 +      contents[e] = entries[e];
 +    end
 +  end
@@ -218,8 +222,8 @@ diff -ruN a/rtl/wqe_front_fifo.sv b/rtl/wqe_front_fifo.sv
      !push || pop || count != (POINTER_BITS + 1)'(DEPTH));
  
 diff -ruN a/rtl/wqe_seg_decoder.sv b/rtl/wqe_seg_decoder.sv
---- a/rtl/wqe_seg_decoder.sv	2026-12-26 15:09:36.507812372 +0000
-+++ b/rtl/wqe_seg_decoder.sv	2026-12-26 15:09:36.512986354 +0000
+--- a/rtl/wqe_seg_decoder.sv	2026-12-26 17:43:38.463607205 +0000
++++ b/rtl/wqe_seg_decoder.sv	2026-12-26 17:43:38.469364170 +0000
 @@ -9,6 +9,7 @@
    input  logic rst,
    input  logic scan_en,
@@ -238,8 +242,8 @@ diff -ruN a/rtl/wqe_seg_decoder.sv b/rtl/wqe_seg_decoder.sv
    assign skip = active & (current_beats == 2'd0);
    assign row_pop = (read | skip) & ~upper_next;
 diff -ruN a/rtl/wqe_slot_table.sv b/rtl/wqe_slot_table.sv
---- a/rtl/wqe_slot_table.sv	2026-12-26 15:09:36.508025532 +0000
-+++ b/rtl/wqe_slot_table.sv	2026-12-26 15:09:36.513086963 +0000
+--- a/rtl/wqe_slot_table.sv	2026-12-26 17:43:38.463708455 +0000
++++ b/rtl/wqe_slot_table.sv	2026-12-26 17:43:38.469957372 +0000
 @@ -22,6 +22,7 @@
    // queue status
    input  logic [QUEUE_BITS-1:0] queue_select,
@@ -258,8 +262,8 @@ diff -ruN a/rtl/wqe_slot_table.sv b/rtl/wqe_slot_table.sv
    always_ff @(posedge clk) begin
      if (rst) begin
 diff -ruN a/rtl/wqe_sram_256x128.sv b/rtl/wqe_sram_256x128.sv
---- a/rtl/wqe_sram_256x128.sv	2026-12-26 15:09:36.508080646 +0000
-+++ b/rtl/wqe_sram_256x128.sv	2026-12-26 15:09:36.513139101 +0000
+--- a/rtl/wqe_sram_256x128.sv	2026-12-26 17:43:38.463761384 +0000
++++ b/rtl/wqe_sram_256x128.sv	2026-12-26 17:43:38.470150935 +0000
 @@ -105,9 +105,10 @@
      end
    end
@@ -274,8 +278,8 @@ diff -ruN a/rtl/wqe_sram_256x128.sv b/rtl/wqe_sram_256x128.sv
      end else if (check_group && (|group_any) && !result.fail) begin
        result.fail <= 1'b1;
 diff -ruN a/rtl/wqe_sram_256x32.sv b/rtl/wqe_sram_256x32.sv
---- a/rtl/wqe_sram_256x32.sv	2026-12-26 15:09:36.508128185 +0000
-+++ b/rtl/wqe_sram_256x32.sv	2026-12-26 15:09:36.513196368 +0000
+--- a/rtl/wqe_sram_256x32.sv	2026-12-26 17:43:38.463807110 +0000
++++ b/rtl/wqe_sram_256x32.sv	2026-12-26 17:43:38.470205658 +0000
 @@ -105,9 +105,10 @@
      end
    end
@@ -290,8 +294,8 @@ diff -ruN a/rtl/wqe_sram_256x32.sv b/rtl/wqe_sram_256x32.sv
      end else if (check_group && (|group_any) && !result.fail) begin
        result.fail <= 1'b1;
 diff -ruN a/rtl/wqe_sram_256x64.sv b/rtl/wqe_sram_256x64.sv
---- a/rtl/wqe_sram_256x64.sv	2026-12-26 15:09:36.508173590 +0000
-+++ b/rtl/wqe_sram_256x64.sv	2026-12-26 15:09:36.513241473 +0000
+--- a/rtl/wqe_sram_256x64.sv	2026-12-26 17:43:38.463855150 +0000
++++ b/rtl/wqe_sram_256x64.sv	2026-12-26 17:43:38.470262394 +0000
 @@ -105,9 +105,10 @@
      end
    end

@@ -1,7 +1,7 @@
 diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
---- a/tb/wqe_tb.sv	2026-12-26 16:16:49.800989503 +0000
-+++ b/tb/wqe_tb.sv	2026-12-26 16:16:49.805157930 +0000
-@@ -31,6 +31,13 @@
+--- a/tb/wqe_tb.sv	2026-12-26 17:43:38.721080551 +0000
++++ b/tb/wqe_tb.sv	2026-12-26 17:43:38.724174252 +0000
+@@ -31,6 +31,15 @@
    localparam int COUNTER_OFFSETS = 32;
    localparam int CLEAR_RESET_STEPS = 24;
    localparam int CLEAR_REG_RESET_STEPS = 48;
@@ -9,13 +9,15 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
 +  localparam int STATUS_SWEEP_PHASES = 4;
 +  localparam int STATUS_READ_DELAY = 9;
 +  localparam int STATUS_HOST_LATENCY = 20;
++  localparam int ISSUE_SWEEP_STEPS = 40;
++  localparam int ISSUE_RELEASE_FIRST = 50;
 +  localparam int ABANDON_WATCH_CYCLES = 3000;
 +  localparam int BIST_END_BEFORE = 24;
 +  localparam int BIST_END_STEPS = 36;
  
    localparam int POLICY_RANDOM = 0;
    localparam int POLICY_ROUND_ROBIN = 1;
-@@ -213,6 +220,15 @@
+@@ -213,6 +222,15 @@
    int sweep_edges = -1;
    logic reset_edge_pending = 1'b0;
    longint mbist_done_cycle = -1;
@@ -31,7 +33,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
  
    // register port
    logic reg_powered = 1'b0;
-@@ -570,6 +586,36 @@
+@@ -570,6 +588,36 @@
  
    // core-side monitors
  
@@ -68,7 +70,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
    function automatic void handle_read(logic [95:0] request);
      logic [63:0] address;
      int blocks;
-@@ -663,6 +709,27 @@
+@@ -663,6 +711,27 @@
        return;
      end
  
@@ -96,7 +98,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
      // check held requests and beats
      if (rdreq_waiting && rst_core_n && !reset_edge_pending) begin
        if (!rdreq_valid || rdreq_data !== rdreq_held) begin
-@@ -692,6 +759,7 @@
+@@ -692,6 +761,7 @@
          fail(message);
        end
        db_accepted = 1'b1;
@@ -104,7 +106,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
        db_accepted_bank[db_data[1:0]]++;
        db_accepted_total++;
      end
-@@ -711,7 +779,7 @@
+@@ -711,7 +781,7 @@
      // compare segments, where a beat taken at the reset edge belongs to the cleared state
      if (seg_valid && seg_ready && reset_edge_pending) begin
        note({"beat taken at the reset edge: ", describe_beat(beat)});
@@ -113,7 +115,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
        message = model.segment_beat(beat);
        if (message != "") begin
          fail(message);
-@@ -1125,6 +1193,8 @@
+@@ -1125,6 +1195,8 @@
    // assert rst_core_n at a control point and leave reads in flight at the host
    task automatic core_reset(int length);
      rst_core_n = 1'b0;
@@ -122,7 +124,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
      reset_edge_pending = 1'b1;
      model.core_reset();
      forget_rings();
-@@ -1155,6 +1225,8 @@
+@@ -1155,6 +1227,8 @@
      #(0.6);
      rst_core_n = 1'b0;
      rst_reg_n = 1'b0;
@@ -131,12 +133,13 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
      reset_edge_pending = 1'b1;
      model.full_reset();
      forget_rings();
-@@ -2547,10 +2619,196 @@
+@@ -2547,10 +2621,315 @@
      end
      note($sformatf("race outcomes: write first %0d, doorbell then write %0d, doorbell, pop, write %0d",
                     outcome[0], outcome[1], outcome[2]));
 +    disable_while_fetching();
 +    queue_status_sweep();
++    issue_status_sweep();
      counter_tests();
      finish_checks("registers");
    endtask
@@ -325,10 +328,128 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
 +    unwatch_ring(queue);
 +  endtask
 +
++  // sweep the release of held reads across a QUEUE_STATUS read, one core cycle later in each step
++  // The queue's read waits behind two reads of another queue, so that its commit at the request
++  // port and the cycles after it meet the status read's context access at every offset. Its fetch
++  // moved FI long before the status read, so every zero read counts.
++  task automatic issue_status_sweep();
++    int held;
++    int queue;
++    int latency_min;
++    int latency_max;
++    logic [1:0] seen[ISSUE_SWEEP_STEPS];
++    longint acknowledged[ISSUE_SWEEP_STEPS];
++    longint late[ISSUE_SWEEP_STEPS];
++    string late_touch[ISSUE_SWEEP_STEPS];
++    longint release_offset[ISSUE_SWEEP_STEPS];
++    logic busy_seen;
++    string wrong;
++
++    // pick queues in neighbouring banks
++    held = pick_queue($urandom_range(3, 0));
++    setup_queue(held, 4'd6, 16'($urandom()) & 16'hFFFC);
++    queue = pick_queue((held + 1) % 4);
++    setup_queue(queue, 4'd6, 16'($urandom()) & 16'hFFFC);
++    reg_write_word(REG_QUEUE_SELECT, 32'(queue));
++
++    // fix the host latency
++    latency_min = fabric_latency_min;
++    latency_max = fabric_latency_max;
++    fabric_latency_min = STATUS_HOST_LATENCY;
++    fabric_latency_max = STATUS_HOST_LATENCY;
++    for (int step = 0; step < ISSUE_SWEEP_STEPS; step++) begin
++      logic [31:0] status;
++      longint request_cycle;
++      longint released;
++      longint first_read;
++      int reads_before;
++      int ahead;
++      string touch;
++
++      // post two held reads and one read
++      post_until(held, sw_pi[held] + 16'd8, 0);
++      post_until(queue, sw_pi[queue] + 16'd4, 0);
++      watch_ring(queue);
++
++      // hold reads and ring both
++      rdreq_ready_pct = 0;
++      ring_doorbell(held);
++      core_cycles(30);
++      ring_doorbell(queue);
++      core_cycles(60);
++
++      // align to the bank frame
++      reg_cycles(1);
++      while (cycle % 4 != 0) begin
++        reg_cycles(1);
++      end
++      reads_before = read_order.size();
++
++      // read the status, release reads later each step
++      fork
++        begin
++          reg_cycles(STATUS_READ_DELAY);
++          reg_read(REG_QUEUE_STATUS, status);
++          acknowledged[step] = reg_ack_core_cycle;
++        end
++        begin
++          @(posedge reg_req);
++          request_cycle = cycle;
++        end
++        begin
++          core_cycles(ISSUE_RELEASE_FIRST + step);
++          rdreq_ready_pct = 100;
++
++          // The pin follows at the next drive point.
++          released = cycle + 1;
++        end
++      join
++      wait_idle(2000, "issue sweep");
++
++      // check the reads released ahead of the queue's
++      ahead = 0;
++      while (reads_before + ahead < read_order.size() && read_order[reads_before + ahead] != queue) begin
++        ahead++;
++      end
++      if (ahead < 2) begin
++        fail($sformatf("issue sweep, step %0d: queue %0d's read left with %0d reads ahead of it, expected at least 2",
++                       step + 1, queue, ahead));
++      end
++
++      // record status and late touches
++      seen[step] = status[1:0];
++      late[step] = touch_after(queue, acknowledged[step], late_touch[step]);
++      release_offset[step] = released - request_cycle;
++      first_read = touch_after(queue, 0, touch);
++      note($sformatf("issue sweep: step %0d of %0d: release at %0d, read request at %0d, reg_ack at %0d cycles from reg_req, QUEUE_STATUS %0d",
++                     step + 1, ISSUE_SWEEP_STEPS, release_offset[step], first_read - request_cycle,
++                     acknowledged[step] - request_cycle, status));
++    end
++    fabric_latency_min = latency_min;
++    fabric_latency_max = latency_max;
++    unwatch_ring(queue);
++
++    // judge the zero reads
++    busy_seen = 1'b0;
++    wrong = "";
++    foreach (seen[step]) begin
++      if (seen[step] != 2'b00) busy_seen = 1'b1;
++      if (seen[step] == 2'b00 && late[step] >= 0) begin
++        wrong = {wrong, $sformatf("\n    step %0d, release at %0d cycles from reg_req: %s %0d cycles after reg_ack",
++                                  step + 1, release_offset[step], late_touch[step], late[step] - acknowledged[step])};
++      end
++    end
++    if (!busy_seen) fail($sformatf("issue sweep: QUEUE_STATUS never showed queue %0d busy", queue));
++    if (wrong != "") begin
++      fail($sformatf("QUEUE_STATUS busy must cover a fetch until its data has left the pool: queue %0d read both bits 0 with its read released around the status read, and then its ring was read or its beats sent:%s",
++                     queue, wrong));
++    end
++  endtask
++
    // clear each counter with several data values and read it right after the acknowledge
    // Each round starts the clears at another counter, so that a clear that reaches further shows on
    // a counter that still holds its count.
-@@ -2788,6 +3046,7 @@
+@@ -2788,6 +3167,7 @@
      mbist_done_cycle = -1;
      reg_write_word(REG_MBIST_CONTROL, 32'd1);
      start = reg_ack_core_cycle;
@@ -336,7 +457,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
      reg_read(REG_MBIST_CONTROL, value);
      if (value[3] || !(value[0] || value[1])) fail($sformatf("MBIST start refused (MBIST_CONTROL %h)", value));
  
-@@ -2893,6 +3152,71 @@
+@@ -2893,6 +3273,71 @@
      reg_reset(REG_RESET_MIN);
      reg_check(REG_MBIST_CONTROL, 32'd0, 32'h0000_0007, "MBIST_CONTROL after the register reset");
      if (mbist_done !== 1'b0) fail("mbist_done still high after the register reset");
@@ -408,7 +529,7 @@ diff -ruN a/tb/wqe_tb.sv b/tb/wqe_tb.sv
    endtask
  
    // find the macro number from an instance name
-@@ -3058,9 +3382,95 @@
+@@ -3058,9 +3503,95 @@
      core_cycles(8);
      run_mbist(cycles_taken);
      check_mbist_results(fail_mask, fail_address, fail_bit, 1'b1, "after the second run");
