@@ -524,3 +524,14 @@ check-own-eco2: $(ECO2_ROOT)/linked
 eco2-ci-flow: $(ECO2_ROOT)/linked
 	@$(ECO2_MAKE) synth floorplan scan place check-floorplan test-check-floorplan test-flow-checks
 	signoff run signoff/wqe_engine_eco2.toml --early $(ECO2)/place/wqe_engine.odb
+
+# scan_en's own paths in shift mode at each corner, on ECO 2's final database (a report;
+# sign-off judges them with every other path)
+.PHONY: eco2-scan-en
+eco2-scan-en: $(ECO2_ROOT)/linked
+	@for corner in $(CORNERS); do \
+	  cd $(ECO2_ROOT) && CORNER=$$corner SCAN_EN_DB=$(ECO2)/final/wqe_engine.odb SCAN_EN_SPEF=$(ECO2)/final/wqe_engine.spef \
+	    SCAN_EN_REPORT=$(ECO2)/final/scan_en_$$corner.txt $(REPORT_OPENROAD) scripts/scan_enable_timing.tcl > $(ECO2)/final/scan_en_$$corner.log 2>&1 \
+	    || { tail -3 $(ECO2)/final/scan_en_$$corner.log; exit 1; }; \
+	  grep "^scan_en:" $(ECO2)/final/scan_en_$$corner.log; cd $(CURDIR); \
+	done

@@ -413,6 +413,13 @@ every run.
        falls in every cycle from the pop through the context update, the wait in the
        request queue and the issue to the data's leaving the pool. A read of both bits 0
        must not be followed by a read request into the ring or a beat of the queue.
+   * - ``registers``
+     - The issue sweep. In 40 steps the queue's read of 4 entries waits behind two
+       other queues' reads with ``rdreq_ready`` low, one QUEUE_STATUS read is made at a
+       fixed time, and the read port is released one ``clk_core`` cycle later in each
+       step, from 1 to 40 cycles after ``reg_req``, so that the read's issue falls at
+       every offset from the status read's context access. A read of both bits 0 must
+       not be followed by a read request into the ring or a beat of the queue.
    * - ``mbist``
      - Runs abandoned by ``mbist_en`` 50 and 2,400 cycles after the start, with
        ``seg_ready`` and ``rdreq_ready`` high and a doorbell offered. The ports must stay
@@ -426,16 +433,32 @@ every run.
        report, and when it stays low, ``mbist_fail`` must stay low too.
 
 On release 1.1's RTL exactly the three runs that hold these tests fail: ``registers``
-(QUEUE_STATUS reads 0 with 4 reads outstanding and a read of the ring follows, and 4
-steps of each sweep phase read 0 before beats of the queue), ``mbist`` (``db_ready``
-rises 3 cycles after ``mbist_en`` falls, at both abandon times) and ``mbist_fault``
-(offsets 2,551 to 2,560 from the bench's sample of ``reg_ack`` raise ``mbist_done``
-with empty results). On the mended RTL all twelve pass, also with seeds 2 to 5 for the
-three runs.
+(QUEUE_STATUS reads 0 with 4 reads outstanding and a read of the ring follows, 4 steps
+of each sweep phase read 0 before beats of the queue, and every step of the issue sweep
+from a release 20 cycles after ``reg_req`` on reads 0), ``mbist`` (``db_ready`` rises 3
+cycles after ``mbist_en`` falls, at both abandon times) and ``mbist_fault`` (offsets
+2,551 to 2,560 from the bench's sample of ``reg_ack`` raise ``mbist_done`` with empty
+results). On the mended RTL all twelve pass, and the runs take about 24 s of simulation
+together.
+
+Thirteen hand-made mutants of the mend were run on scratch copies, each through all
+twelve runs. The bench catches twelve: each term of the busy search but one, the
+request queue's entries counted at one too many or from the write pointer, the
+core-ready flag not cleared by a run, the decoder not gated by it, register accesses
+gated by it, and the comparators of each wrapper cleared by a core reset again. The
+issue sweep was added for the issuer's issue record, which the first tests missed, and
+on the mended RTL of that time it found the request queue's entries counted wrongly
+after a pointer wrap (the distance from the read pointer had been widened before it
+could wrap). The one mutant left is the busy search without the fetch result stage. It
+cannot change an output: a status read takes its busy bit from the cycle in which its
+own context access returns its result, and a bank returns one result a cycle, so a
+fetch of the same queue is never in that stage then.
 
 These tests have limits. The status sweep uses one batch of 4 entries, a single fetch,
 at one host latency, and a queue that stays scheduled across several fetches is held
-only by the disable test. The BIST monitor starts at the start write's acknowledge, a
+only by the disable test. The issue sweep meets the issuer's issue record at one step
+only, since that stage lasts one cycle, and relies on the fixed alignment of the
+register port to the core clock in the bench. The BIST monitor starts at the start write's acknowledge, a
 few cycles after the core accepts the start, where the older ``mbist_en`` checks hold
 the ports. Only two abandon times are tried, and none near the end of a run. The reset
 sweep uses one reset length and one fraction of a cycle, and a lost run is judged at the
