@@ -99,6 +99,13 @@ from = ["front_results", "back_results"]
 reason = "BIST results stay stable from the end of a run until the next run starts, through a core reset; the register side copies them on the synchronized done level"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_control.u_mbist_sync.first"]
+modes = ["shift"]
+reason = "mbist_en is asynchronous and enters clk_core through the two-flop synchronizer u_control.u_mbist_sync; func and mbist hold it constant, and shift, which holds no case analysis on scan_en, reaches its first flop through the scan mux"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 reason = "asserted asynchronously and released through each domain's reset synchronizer"
