@@ -295,4 +295,4 @@ change to release 1.1's layout (``runs/020-eco2.rst`` gives the reasons).
      - minor
      - ECO 2's shift constraints leave ``scan_en`` free with its 4 ns input budget, and
        the flow repairs and sign-off times it in shift mode at SS, TT and FF.
-     - signoff slack, run 020
+     - signoff slack and ``make eco2-scan-en``, run 020

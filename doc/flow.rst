@@ -332,6 +332,11 @@ are those of the release flow, with ``FLOW=build/eco2``.
      - the hand-off views in ``build/eco2/views``
    * - ``make check-own-eco2``
      - the project's own checks on ECO 2's layout, netlist and RTL
+   * - ``make eco2-scan-en``
+     - ``build/eco2/final/scan_en_SS.txt``, ``_TT`` and ``_FF``: the worst setup and
+       hold slack of ``scan_en``'s paths in shift mode and the worst path of each
+       (``scripts/scan_enable_timing.tcl``, which fails when no such path is timed, as
+       with release 1.0's shift constraints)
    * - ``make eco2-ci-flow``
      - synthesis to placement with the floorplan and flow checks and the early
        sign-off, as CI runs them
@@ -348,7 +353,9 @@ analysis again after that, so its shift mode is loaded as before.
 ``signoff/wqe_engine_eco2.toml`` includes the same locked limits, names the patched
 copy through ``eco/eco2/design.json`` and its constraints per mode, and starts
 ``[frozen]`` from release 1.0's floorplan database, whose ports, pins, pin order and
-outline release 1.0's and 1.1's final layouts keep.
+outline release 1.0's and 1.1's final layouts keep. It lists one crossing more than
+release 1.1's: in shift mode ``mbist_en`` reaches the first flop of its synchronizer
+through the scan mux, since ``scan_en`` is free there.
 
 Macro placement
 ---------------
