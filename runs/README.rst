@@ -163,6 +163,22 @@ macros.
      - not run
      - 0
      - 53.6% final
+   * - 020, ECO 2 laid out anew, first trial (commit d735483)
+     - final, SIGNOFF FAIL (crossings, rebuilt, record)
+     - +16.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 52.8%
+   * - 020, ECO 2, second trial (commit 47f057d, clean clone)
+     - detailed route, stopped
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - 885 router violations when stopped
+     - not measured
 
 From run 008 on, timing is extracted after detailed routing, the worst of SS, TT and FF
 as sign-off measures it, and area is the clock-tree stage's utilization, at which the
@@ -194,6 +210,10 @@ Other records:
   and one ``make signoff`` from a clean clone of both releases: release 1.0 rebuilt
   bit for bit, the ECO's passes, the clock tree's spacing, and the sign-off of release
   1.1 (SIGNOFF PASS with the release bars).
+* ``020-eco2.rst`` gives ECO 2: why it is laid out anew and not made on release 1.1's
+  layout, the two trial layouts of earlier states of its patch, the first trial's
+  sign-off (every check but three passing) and ``scan_en`` timing, the faults of the
+  patch that the trials and the bench found, and what is open.
 * ``009-mutants.rst`` gives the mutant and coverage runs and the tests they led to.
 * ``012-hold-correlation.rst`` measures the hold slack that extraction takes off the
   global-route estimate on run 011's databases, from which the 16 ps hold margin of

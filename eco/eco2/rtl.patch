@@ -1,6 +1,6 @@
 diff -ruN a/rtl/wqe_back.sv b/rtl/wqe_back.sv
---- a/rtl/wqe_back.sv	2026-12-26 17:43:38.463949477 +0000
-+++ b/rtl/wqe_back.sv	2026-12-26 17:43:38.470478530 +0000
+--- a/rtl/wqe_back.sv	2026-12-26 20:18:03.864159037 +0000
++++ b/rtl/wqe_back.sv	2026-12-26 20:18:03.869094421 +0000
 @@ -38,6 +38,8 @@
    // status
    input  logic [QUEUE_BITS-1:0] queue_select,
@@ -27,8 +27,8 @@ diff -ruN a/rtl/wqe_back.sv b/rtl/wqe_back.sv
      .row_layout(row_layout),
      .row_queue(row_queue),
 diff -ruN a/rtl/wqe_doorbell_intake.sv b/rtl/wqe_doorbell_intake.sv
---- a/rtl/wqe_doorbell_intake.sv	2026-12-26 17:43:38.461102438 +0000
-+++ b/rtl/wqe_doorbell_intake.sv	2026-12-26 17:43:38.470556356 +0000
+--- a/rtl/wqe_doorbell_intake.sv	2026-12-26 20:18:03.860439702 +0000
++++ b/rtl/wqe_doorbell_intake.sv	2026-12-26 20:18:03.869150146 +0000
 @@ -68,7 +68,9 @@
        .pop(take[b]),
        .valid(head_valid[b]),
@@ -41,8 +41,8 @@ diff -ruN a/rtl/wqe_doorbell_intake.sv b/rtl/wqe_doorbell_intake.sv
  
      // Keep room for the doorbell in the port register and one more accepted at the next edge,
 diff -ruN a/rtl/wqe_engine.sv b/rtl/wqe_engine.sv
---- a/rtl/wqe_engine.sv	2026-12-26 17:43:38.461327570 +0000
-+++ b/rtl/wqe_engine.sv	2026-12-26 17:43:38.468748025 +0000
+--- a/rtl/wqe_engine.sv	2026-12-26 20:18:03.860514353 +0000
++++ b/rtl/wqe_engine.sv	2026-12-26 20:18:03.867944014 +0000
 @@ -89,6 +89,8 @@
  
    // status toward the control unit
@@ -81,8 +81,8 @@ diff -ruN a/rtl/wqe_engine.sv b/rtl/wqe_engine.sv
      .wqe_bad(wqe_bad),
      .cpl_stale(cpl_stale),
 diff -ruN a/rtl/wqe_fetch_issuer.sv b/rtl/wqe_fetch_issuer.sv
---- a/rtl/wqe_fetch_issuer.sv	2026-12-26 17:43:38.462362090 +0000
-+++ b/rtl/wqe_fetch_issuer.sv	2026-12-26 17:43:38.468899519 +0000
+--- a/rtl/wqe_fetch_issuer.sv	2026-12-26 20:18:03.860858047 +0000
++++ b/rtl/wqe_fetch_issuer.sv	2026-12-26 20:18:03.867997354 +0000
 @@ -40,7 +40,11 @@
    input  logic tag_release_valid,
    input  logic [TAG_BITS-1:0] tag_release,
@@ -134,23 +134,23 @@ diff -ruN a/rtl/wqe_fetch_issuer.sv b/rtl/wqe_fetch_issuer.sv
 +  // selected queue in a fetch from its context update to the slot table
 +  // A fetch that will read the ring is shown from the update that moved FI, and the slot
 +  // table shows it from the issue on, so that QUEUE_STATUS has no gap between the two.
-+  always_comb begin
-+    queue_fetching = (result_valid && result_issue && result_queue == queue_select)
-+      || (fetch_valid && fetch_issue && fetch_queue == queue_select)
-+      || (issue.valid && issue.queue == queue_select);
-+    for (int e = 0; e < FETCHES; e++) begin
-+      if (request_occupied[e] && request_contents[e][QUEUE_BITS-1:0] == queue_select) begin
-+        queue_fetching = 1'b1;
-+      end
-+    end
++  logic [FETCHES-1:0] request_match;
++
++  for (genvar e = 0; e < FETCHES; e++) begin : g_request_match
++    assign request_match[e] = request_occupied[e] && request_contents[e][QUEUE_BITS-1:0] == queue_select;
 +  end
++
++  assign queue_fetching = (result_valid && result_issue && result_queue == queue_select)
++    || (fetch_valid && fetch_issue && fetch_queue == queue_select)
++    || (issue.valid && issue.queue == queue_select)
++    || (|request_match);
 +
    tags_within_limit: assert property (@(posedge clk) disable iff (rst)
      tags_used <= (TAG_BITS + 1)'(TAGS));
  
 diff -ruN a/rtl/wqe_front.sv b/rtl/wqe_front.sv
---- a/rtl/wqe_front.sv	2026-12-26 17:43:38.461406789 +0000
-+++ b/rtl/wqe_front.sv	2026-12-26 17:43:38.469160728 +0000
+--- a/rtl/wqe_front.sv	2026-12-26 20:18:03.860578333 +0000
++++ b/rtl/wqe_front.sv	2026-12-26 20:18:03.868158827 +0000
 @@ -34,6 +34,9 @@
  
    // status
@@ -189,8 +189,8 @@ diff -ruN a/rtl/wqe_front.sv b/rtl/wqe_front.sv
  
    one_fetch_result: assert property (@(posedge clk) disable iff (rst)
 diff -ruN a/rtl/wqe_front_fifo.sv b/rtl/wqe_front_fifo.sv
---- a/rtl/wqe_front_fifo.sv	2026-12-26 17:43:38.462687210 +0000
-+++ b/rtl/wqe_front_fifo.sv	2026-12-26 17:43:38.689507227 +0000
+--- a/rtl/wqe_front_fifo.sv	2026-12-26 20:18:03.861304143 +0000
++++ b/rtl/wqe_front_fifo.sv	2026-12-26 20:18:03.868058429 +0000
 @@ -11,7 +11,9 @@
    input  logic pop,
    output logic valid,
@@ -222,8 +222,8 @@ diff -ruN a/rtl/wqe_front_fifo.sv b/rtl/wqe_front_fifo.sv
      !push || pop || count != (POINTER_BITS + 1)'(DEPTH));
  
 diff -ruN a/rtl/wqe_seg_decoder.sv b/rtl/wqe_seg_decoder.sv
---- a/rtl/wqe_seg_decoder.sv	2026-12-26 17:43:38.463607205 +0000
-+++ b/rtl/wqe_seg_decoder.sv	2026-12-26 17:43:38.469364170 +0000
+--- a/rtl/wqe_seg_decoder.sv	2026-12-26 20:18:03.862108872 +0000
++++ b/rtl/wqe_seg_decoder.sv	2026-12-26 20:18:03.868365174 +0000
 @@ -9,6 +9,7 @@
    input  logic rst,
    input  logic scan_en,
@@ -242,8 +242,8 @@ diff -ruN a/rtl/wqe_seg_decoder.sv b/rtl/wqe_seg_decoder.sv
    assign skip = active & (current_beats == 2'd0);
    assign row_pop = (read | skip) & ~upper_next;
 diff -ruN a/rtl/wqe_slot_table.sv b/rtl/wqe_slot_table.sv
---- a/rtl/wqe_slot_table.sv	2026-12-26 17:43:38.463708455 +0000
-+++ b/rtl/wqe_slot_table.sv	2026-12-26 17:43:38.469957372 +0000
+--- a/rtl/wqe_slot_table.sv	2026-12-26 20:18:03.862454000 +0000
++++ b/rtl/wqe_slot_table.sv	2026-12-26 20:18:03.868725550 +0000
 @@ -22,6 +22,7 @@
    // queue status
    input  logic [QUEUE_BITS-1:0] queue_select,
@@ -262,8 +262,8 @@ diff -ruN a/rtl/wqe_slot_table.sv b/rtl/wqe_slot_table.sv
    always_ff @(posedge clk) begin
      if (rst) begin
 diff -ruN a/rtl/wqe_sram_256x128.sv b/rtl/wqe_sram_256x128.sv
---- a/rtl/wqe_sram_256x128.sv	2026-12-26 17:43:38.463761384 +0000
-+++ b/rtl/wqe_sram_256x128.sv	2026-12-26 17:43:38.470150935 +0000
+--- a/rtl/wqe_sram_256x128.sv	2026-12-26 20:18:03.862589433 +0000
++++ b/rtl/wqe_sram_256x128.sv	2026-12-26 20:18:03.868832731 +0000
 @@ -105,9 +105,10 @@
      end
    end
@@ -278,8 +278,8 @@ diff -ruN a/rtl/wqe_sram_256x128.sv b/rtl/wqe_sram_256x128.sv
      end else if (check_group && (|group_any) && !result.fail) begin
        result.fail <= 1'b1;
 diff -ruN a/rtl/wqe_sram_256x32.sv b/rtl/wqe_sram_256x32.sv
---- a/rtl/wqe_sram_256x32.sv	2026-12-26 17:43:38.463807110 +0000
-+++ b/rtl/wqe_sram_256x32.sv	2026-12-26 17:43:38.470205658 +0000
+--- a/rtl/wqe_sram_256x32.sv	2026-12-26 20:18:03.862704399 +0000
++++ b/rtl/wqe_sram_256x32.sv	2026-12-26 20:18:03.868882424 +0000
 @@ -105,9 +105,10 @@
      end
    end
@@ -294,8 +294,8 @@ diff -ruN a/rtl/wqe_sram_256x32.sv b/rtl/wqe_sram_256x32.sv
      end else if (check_group && (|group_any) && !result.fail) begin
        result.fail <= 1'b1;
 diff -ruN a/rtl/wqe_sram_256x64.sv b/rtl/wqe_sram_256x64.sv
---- a/rtl/wqe_sram_256x64.sv	2026-12-26 17:43:38.463855150 +0000
-+++ b/rtl/wqe_sram_256x64.sv	2026-12-26 17:43:38.470262394 +0000
+--- a/rtl/wqe_sram_256x64.sv	2026-12-26 20:18:03.862838250 +0000
++++ b/rtl/wqe_sram_256x64.sv	2026-12-26 20:18:03.868951854 +0000
 @@ -105,9 +105,10 @@
      end
    end

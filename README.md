@@ -18,57 +18,70 @@ macros hatched along the south edge.
 
 ## Releases
 
-**This commit is release 1.1: release 1.0's layout with ECO 1, signed off (SIGNOFF PASS,
-run 019, built with one `make signoff` from a clean clone).** ECO 1 makes a register write clear each of the four error counters and raises
-the ID to revision 2 (0x5751_0002), as `doc/interface.rst` specifies. Release 1.0 stays
-as it was signed off, and this commit still builds it unchanged.
+**This commit holds release 1.1, signed off (run 019), and ECO 2's design, verified at
+RTL but not yet laid out: release 1.2 is not signed off.** ECO 2 makes the QUEUE_STATUS
+busy bit cover a fetch from its context update until its read has been issued and its
+data has left the pool, keeps the doorbell, read-request and segment ports closed from
+the start of a BIST run until the next core reset, keeps the BIST results through a
+core reset, and times `scan_en` in shift mode, as `doc/interface.rst` and
+`doc/plan.rst` specify. The ID stays 0x5751_0002, so software cannot tell ECO 2 from
+release 1.1 by it.
 
 | release | design | how to build | sign-off |
 |---|---|---|---|
-| 1.0 | `rtl/`, `tb/`, `models/`, `constraints/`, `design.json`, frozen | `make final views`, then `signoff run signoff/wqe_engine.toml` | SIGNOFF PASS with the release bars (run 015; again in run 019 from a clean clone, databases equal bit for bit) |
-| 1.1 | release 1.0 with `eco/eco1/rtl.patch` and `tb.patch`, applied to copies by `make eco1-src` | `make eco1 eco1-views` on release 1.0's final database, then `signoff run signoff/wqe_engine_eco1.toml` | SIGNOFF PASS with the release bars, `frozen` 7 of 7, every mode at SS, TT and FF (run 019) |
+| 1.0 | `rtl/`, `tb/`, `models/`, `constraints/`, `design.json`, frozen | `make signoff-release` (`make final views`, `signoff run signoff/wqe_engine.toml`, `make check-own`) | SIGNOFF PASS with the release bars (run 015; again in run 019 from a clean clone) |
+| 1.1 | release 1.0 with `eco/eco1/*.patch`, as an all-layer ECO on release 1.0's layout | `make eco1 eco1-views`, then `signoff run signoff/wqe_engine_eco1.toml`, at commit 29fcfde | SIGNOFF PASS with the release bars, every mode at SS, TT and FF (run 019) |
+| 1.2 | release 1.1 with `eco/eco2/*.patch` (RTL, bench and shift constraints), laid out anew | `make signoff` (`make eco2 eco2-views`, `signoff run signoff/wqe_engine_eco2.toml`, `make check-own-eco2`) | not yet run on this commit's patch; two trial layouts of earlier states of the patch (run 020) |
 
-`make signoff` builds release 1.0 and then ECO 1 from a clean clone, and runs both
-sign-off configurations and the project's own checks on both databases
-(`make check-own`, `make check-own-eco1`).
+ECO 2 is laid out anew by the release flow, not made on release 1.1's layout. The ECO 1
+stage copies changed registers' cones into a database and pairs registers by name, and
+ECO 2's resynthesized netlist renames the request queue's 568 registers, whose contents
+the busy search now reads, so the stage stops with "endpoints differ". Release 1.1's
+routed database is not in the repository, and the routed stages have given different
+databases on different machines, so an ECO would be made on a rebuilt database, and
+`make signoff` would chain release 1.0, ECO 1 and ECO 2, over nine hours on 8 threads
+(`runs/020-eco2.rst`). The new layout keeps release 1.0's outline, pins and pin order,
+which its sign-off holds (`frozen`). The ECO 1 stage and its files stay in the tree,
+outside `make signoff` and CI, and ran last at commit 29fcfde.
+
+`make signoff` builds release 1.0's floorplan (the start of `frozen`), lays ECO 2 out,
+writes its views, and runs its sign-off configuration and the project's own checks
+(`make check-own-eco2`). `make signoff-release` rebuilds and signs off release 1.0
+alone.
 
 ## Targets and results
 
-Release 1.0's figures come from the release run 015 (`runs/015-release.rst`) of commit
-9ff427f, whose design, constraints and flow this commit keeps. Release 1.1's come from
-run 019 (`runs/019-eco1.rst`): `make signoff SIGNOFF_FLAGS="--release"` in a clean
-clone of commit 2225304, whose flow, scripts and views this commit keeps. That one run
-rebuilt release 1.0 with databases equal bit for bit to run 015's and SIGNOFF PASS with
-the release bars, then ran the ECO stage on it (`make eco1`, six routing passes),
-the ECO's sign-off with the release bars (SIGNOFF PASS) and the project's own checks on
-both databases. The macros' Liberty is typical only, so every timing and power figure
-that involves them is an estimate.
+Release 1.1's figures come from run 019 (`runs/019-eco1.rst`), on which this commit's
+release 1.1 is built. The ECO 2 column gives the bench on this commit's patch and, marked
+as such, the first trial layout of run 020 (`runs/020-eco2.rst`), made from commit
+d735483, whose RTL has since changed in the request queue's occupancy count and in how
+the busy search is written. The macros' Liberty is typical only, so every timing and
+power figure that involves them is an estimate.
 
-| target | specification | release 1.0 (run 015) | release 1.1 (run 019) | where |
+| target | specification | release 1.1 (run 019) | ECO 2 | where |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +40.5 ps at SS in func and mbist (TT +144.9, FF +194.5); shift +912.5 ps | WNS +38.2 ps at SS in func and mbist (TT +146.3, FF +194.5); shift +913.8 ps | signoff slack |
-| hold | met at SS, TT and FF, 8 ps uncertainty | +13.7 ps SS, +11.5 TT, +6.9 FF (6 ps kept inside the block for flat timing at the top) | +13.3 ps SS, +11.6 TT, +7.0 FF | signoff slack |
-| port registers | within 30 ps of the mean clock arrival | 27.8 ps | 28.1 ps | signoff clocks |
-| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.9 TT, 67.0 FF | 70.0 ps at SS, 66.5 TT, 66.6 FF (run 018, before the clock tree's spacing was held: 79.3 ps at SS) | `make check-clock-slew` |
-| slew, load | Liberty's limits | no pin over | no pin over; worst 310 ps at SS (limit 320) | signoff electrical |
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +38.2 ps at SS in func and mbist (TT +146.3, FF +194.5); shift +913.8 ps | trial: +16.2 ps at SS (TT +229.6, FF +276.0); shift +874.6 ps, with `scan_en` free | signoff slack |
+| hold | met at SS, TT and FF, 8 ps uncertainty | +13.3 ps SS, +11.6 TT, +7.0 FF | trial: +21.4 ps SS, +13.6 TT, +6.1 FF | signoff slack |
+| `scan_en` in shift | 4 ns input budget, setup and hold | not timed (case analysis in every mode) | trial: setup +1,935 ps at SS, hold +56.1 ps at FF over 15,572 endpoints | `make eco2-scan-en` |
+| port registers | within 30 ps of the mean clock arrival | 28.1 ps | trial: 33.8 ps at SS (sign-off limit 50) | signoff clocks |
+| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.5 TT, 66.6 FF | trial: 83.3 ps at SS (miss), 78.3 TT, 78.8 FF | `make check-clock-slew` |
+| slew, load | Liberty's limits | no pin over; worst 310 ps at SS (limit 320) | trial: no pin over; worst 269 ps | signoff electrical |
 | segment bus rate | at least 900 beats per 1,000 cycles | 971 (workload run), 982 interleaved | 971, 982 | bench |
 | context bank rate | at least 490 RMWs per 1,000 cycles on a saturated bank | 500 | 500 | bench |
 | pool read to segment pins | at most 7 cycles (first beat 6) | 7 and 6, held by RTL assertions | the same | bench |
-| MBIST | every macro at 1.0 GHz, failing bit against its own macro | all 17 macros; a run of 2,565 `clk_core` cycles (2,561 by the testbench's count from its sample of `reg_ack`) on the RTL and both netlists | the same | bench, gatesim |
-| counters and ID (ECO 1) | a write clears a counter, no event lost, ID 0x5751_0002 | (revision 1) | 12 of 12 runs pass on the patched RTL and both netlists; every run fails on release 1.0's RTL | bench, gatesim |
-| equivalence | final netlist equal to the synthesized one and to the RTL | pass | pass: 15,433 registers and 411 outputs proved | signoff equiv, rtl |
-| cells | about 50,000, ceiling 100,000 | 52,749 after synthesis, 72,322 placed | 52,536 after resynthesis; 301 added (295 of the cone, 6 buffers), 236 removed, 20 new cells sized | signoff size, frozen |
-| frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.0 | (start) | all kept; 236 removed cells listed; 71,843 nets keep their wires | signoff frozen |
-| change size | bounds from the cone: cells added at most 328, nets rerouted at most 938 | (start) | 301 cells added, 783 nets rerouted | signoff goals |
-| outline | die_area_um2 at most 46,540 | 46,537 | 46,537 | signoff goals |
-| utilization | 53% at RTL freeze | 52.8% after the clock tree, 53.6% final | 53.6% final (cells 11,729 um2) | `make check-util` |
-| routing | no overflow, no DRC | 0 router violations, DRC 0 on the deck's windows | 0 router violations, 0 opens and shorts; DRC 0 on the deck's windows (106 corner spacings after the first routing pass, 0 after the sixth) | signoff routing, drc |
-| LVS | clean | pass | pass | signoff lvs |
-| static IR drop | at most 3% per rail | 1.38% (9.7 mV) at 105.9 mW | 1.38% (9.68 mV) at 105.9 mW | signoff ir, power |
-| SLVT share | at most 32% of cells | 0.2% | 0.3% | `make check-slvt` |
-| scan | 20 chains within 5% | 20 chains of 771 to 772 flops; shift simulation passes | the same chains; shift simulation passes | `make check-chains`, `make check-scan-shift` |
-| pins | edge, layer and order of `views/wqe_engine.pins` | all 835 pins | all 835 pins, and unchanged (signoff frozen) | `make check-pins`, signoff frozen |
-| verification | bench passes, 90% coverage, mutants | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20 | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20; four-state reset passes on the resynthesized netlist and the patched RTL | signoff bench, coverage, mutants; `make check-xreset` |
+| MBIST | every macro at 1.0 GHz, failing bit against its own macro | all 17 macros; a run of 2,565 `clk_core` cycles (2,561 by the testbench's count from its sample of `reg_ack`) on the RTL and both netlists | the same on the RTL | bench, gatesim |
+| ECO 2 logic | QUEUE_STATUS busy over fetches in flight, ports closed after a BIST run, BIST results kept through a core reset | the `registers`, `mbist` and `mbist_fault` runs of the ECO 2 bench fail | 12 of 12 runs pass on the patched RTL; trial netlists: gatesim 24 of 24 | bench, gatesim |
+| equivalence | final netlist equal to the synthesized one and to the RTL | pass: 15,433 registers and 411 outputs proved | trial: pass, 15,432 registers and 411 outputs | signoff equiv, rtl |
+| frozen layout | outline, ports, pins and pin order of release 1.0 | all kept | trial: all kept | signoff frozen |
+| outline | die_area_um2 at most 46,540 | 46,537 | trial: 46,537 | signoff goals |
+| utilization | 53% at RTL freeze | 53.6% final (cells 11,729 um2) | trial: 52.8% after the clock tree, 53.9% final | `make check-util` |
+| routing | no overflow, no DRC | 0 router violations, 0 opens and shorts; DRC 0 on the deck's windows | trial: 0 violations, opens and shorts; DRC 0 on the deck's windows | signoff routing, drc |
+| LVS | clean | pass | trial: pass | signoff lvs |
+| static IR drop | at most 3% per rail | 1.38% (9.68 mV) at 105.9 mW | trial: 1.26% (8.79 mV) at 105.9 mW | signoff ir, power |
+| SLVT share | at most 32% of cells | 0.3% | trial: 0.3% | `make check-slvt` |
+| scan | 20 chains within 5% | 20 chains of 771 to 772 flops; shift simulation passes | trial: the same | `make check-chains`, `make check-scan-shift` |
+| four-state reset | no control output unknown after reset | passes on the netlist and the patched RTL | passes on this commit's RTL; the trial's RTL did not compile in Icarus | `make check-xreset` |
+| verification | bench passes, 90% coverage, mutants | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20 | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20; 12 of 13 hand-made mutants of the mend caught, the last one unobservable | signoff bench, coverage, mutants |
 
 ## What is closed and what is open
 
@@ -79,52 +92,42 @@ or run that covers it), two Murphi models that pass (`make model`), the full RTL
 constraints for the three modes, and the flow from synthesis to the GDS with a
 post-route repair stage (`make eco`) that mends hold by swapping cells to their RVT
 twins without touching a wire (`runs/013-post-route-repair.rst`). The release sign-off
-passes with the release bars (run 015), and the project's own checks (`make check-own`:
-four-state reset, SLVT share, chains, scan shift, utilization, clock transition, pin
-order) pass on the same layout, each seen to fail on a bad input (`make
-check-own-faults`). The hand-off views are committed as text where small enough
-(`views/`: LEF, Liberty at SS, TT and FF, SDC of each mode), and the release run found
-them equal to the ones it built (`rebuilt`, 7 of 7).
+passes with the release bars (runs 015 and 019), and the project's own checks pass on
+the same layout, each seen to fail on a bad input (`make check-own-faults`).
 
-Closed for ECO 1: its specification in `doc/interface.rst`, the RTL and bench patches,
-and their verification. The patched bench passes all twelve runs (`signoff run
-signoff/wqe_engine_eco1.toml --only lock,design,bench`, also in CI), every run fails on
-release 1.0's RTL, and the default and `--seed 2` mutant draws catch 30 of 30 and 20 of
-20 (`doc/verification.rst`). The ECO stage (`make eco1`, `doc/flow.rst`) proves which
-registers changed (66 of 17,522 endpoints, by Yosys), copies their cones into release
-1.0's final database (295 cells added, 236 removed, the resynthesized cone being 328
-gates), buffers six start-cell nets that the new logic slowed, places the new cells in
-free sites with every start cell locked, and routes only the changed nets while every
-other net keeps release 1.0's wires. Its check after each routing pass finds, with the
-router's own checker, the corner spacings that the router cannot see against held
-wires, and the next pass routes only the last pass's nets in them, with guards on the
-held ones (106 markers after the first pass, then 47, 18, 10, 5 and 0). The routing
-holds the clock tree's nets at their non-default rule's double spacing, so that no
-rerouted wire runs on the next track beside them (2 such nets and 0.1 um in all,
-`build/eco1/final/ndr.txt`), and the clock transition stays as in release 1.0.
-On run 019's layout the ECO's sign-off gives SIGNOFF PASS with the release bars:
-timing at SS, TT and FF in every mode (setup +38.2 ps, hold +7.0 ps), slew and load,
-routing and the deck's DRC, `frozen` (ports, pins, pin order, outline, clock tree,
-placement), the change's bounds (301 cells added, 783 nets rerouted), LVS,
-equivalence, IR drop and the record; its LEF equals `views/wqe_engine.lef`, its Liberty
-and SDC views equal those committed under `views/eco1/`, and `make check-own-eco1`
-passes. One `make signoff` from a clean clone built and signed off both releases
-(run 019).
+Closed for release 1.1 (ECO 1, run 019): clearing counters and ID revision 2, as an
+all-layer ECO on release 1.0's layout with every cell kept in place, signed off with the
+release bars; its views are under `views/eco1/`.
+
+Closed for ECO 2: its specification in `doc/interface.rst` and `doc/plan.rst`, the
+review rows F1 to F4, the RTL, bench and constraint patches, and their verification at
+RTL. The ECO 2 bench (`signoff run signoff/wqe_engine_eco2.toml --only
+lock,design,bench`, also in CI) passes all twelve runs, and its `registers`, `mbist` and
+`mbist_fault` runs fail on release 1.1's RTL (`doc/verification.rst`). Of thirteen
+hand-made mutants of the mend twelve are caught, and the one left, the busy search
+without the fetch result stage, cannot change an output. The flow, the make targets and
+the sign-off configuration of the new layout ran through a full trial (run 020), whose
+sign-off passed every check but the three it could not pass yet.
 
 Open:
-- `make signoff` takes about six and a half hours on 8 threads (release 1.0 with its
-  sign-off and checks about three, the ECO about three and a half), and in run 019 the lock was compared by `signoff
-  lock` in the working tree, since a clone has no locked copy beside it (`lock` N/A).
-  The clone was checked out at 00b7134 and moved to 2225304 before its ECO stage began;
-  the two differ only in the ECO's routing (`runs/019-eco1.rst`).
+- Release 1.2: the layout of this commit's ECO 2 patch (`make signoff`, about three
+  hours on 8 threads), its views under `views/eco2/`, its figures in
+  `runs/signoff.csv`, and its sign-off and own checks. Until then ECO 2 is not signed
+  off, and the NIC top keeps release 1.1's views.
+- On the first trial layout the clock transition at SS reached 83.3 ps against 80
+  (`make check-clock-slew`), and the `clk_core` port registers spread 33.8 ps about
+  their mean against the plan's 30; both are to be judged again on the new layout.
+- The `scan_en` tree of the trial is a chain of about 40 buffers (3.85 ns at SS); it
+  meets the shift budget by 1.9 ns.
 - The post-route repair's own routing path (delay cells, then routing the changed
-  nets on the whole database, `flow/eco_route.tcl`) stays unproven: it stops in
-  `repair_design` with RSZ-0074 on routed databases, and it routes on the whole
-  database, where the router stopped with DRT-1231 in run 016. ECO 1 needed no
-  post-route repair.
-- Repeatability across machines: see below.
+  nets on the whole database, `flow/eco_route.tcl`) stays unproven; no layout since
+  release 1.0 has needed more than cell swaps.
 - Mutant draw `--seed 4` on release 1.0 leaves 2 survivors (29 of 30 and 19 of 20
   caught), for which no port-visible test was found (`runs/009-mutants.rst`).
+- Release 1.0 and the ECO 1 stage have not been rebuilt at this commit. The scripts
+  that load several modes in one session now take the case analysis on `scan_en` off
+  before the shift constraints, which release 1.0's constraints set again, but no
+  rebuild has shown release 1.0's databases unchanged by it.
 - The macros' timing and power views are typical only, so their figures are estimates.
 
 ## Repeatability
@@ -157,9 +160,10 @@ is the sign-off result and its figures, not the routed database's bits.
 | `constraints/` | SDC by mode (`func`, `mbist`, `shift`), arranged by clock and interface |
 | `flow/` | the Tcl flow driven by `make`: synthesis, floorplan, scan, placement, stitching, clock tree, global and detailed routing, post-route repair, final, views, and the ECO 1 stage (`eco1_cones.py`, `eco1_place.tcl`, `eco1_route.sh`, `eco1_route.py`, `eco1_splice.py`, `eco1_check.py`, `eco1_wires.py`) |
 | `eco/eco1/` | ECO 1's RTL and bench patches and its design description, which name the patched copies under `build/eco1/src` |
+| `eco/eco2/` | ECO 2's RTL, bench and shift-constraint patches and its design description, which name the patched copies under `build/eco2/src` |
 | `scripts/` | pin order, outline at freeze, floorplan check, GDS stream, reports, and the project's own checks (four-state reset, SLVT share, chains, scan shift, utilization, clock transition, pin order) |
-| `signoff/` | the sign-off configurations of release 1.0 (`wqe_engine.toml`) and of ECO 1 (`wqe_engine_eco1.toml`), the specification's locked limits and the pending list |
-| `views/` | the pin order and the text hand-off views (LEF, Liberty, SDC) for the NIC top |
+| `signoff/` | the sign-off configurations of release 1.0 (`wqe_engine.toml`), ECO 1 (`wqe_engine_eco1.toml`) and ECO 2 (`wqe_engine_eco2.toml`), the specification's locked limits and the pending list |
+| `views/` | the pin order and the text hand-off views (LEF, Liberty, SDC) for the NIC top: release 1.0's, and release 1.1's and 1.2's Liberty and SDC under `views/eco1/` and `views/eco2/` |
 | `doc/` | specification (`plan.rst`), interface, integration notes, verification, models, flow, design review |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 
@@ -179,14 +183,10 @@ CI runs `.ci/run`, which calls:
 make ci
 ```
 
-That runs `signoff run signoff/wqe_engine.toml --only lock,design,bench,coverage,mutants`,
-then `make eco1-src` and `signoff run signoff/wqe_engine_eco1.toml --only
-lock,design,bench` on the patched copy, then synthesis, floorplan, scan swap and
-placement with their checks, the floorplan and scan check with its failing
-demonstration, and `signoff run --early` on the placed database. It took 13 minutes on a
-clean clone. `make signoff` rebuilds release 1.0 to the GDS, then ECO 1, and runs both
-sign-off configurations and the project's own checks on both; release 1.0 with its
-sign-off and checks takes about three hours on 8 threads, and the ECO with its sign-off
-and checks about four more (run 019), so it runs outside CI. `make signoff SIGNOFF_FLAGS="--release"` applies the release bars in the same
-sign-off runs; the sign-off command refuses `--record` together with `--release`, so
-figures are recorded in a run of their own.
+That runs `make eco2-src`, then `signoff run signoff/wqe_engine_eco2.toml --only
+lock,design,bench,coverage,mutants` on the patched copy, then ECO 2's synthesis,
+floorplan, scan swap and placement with their checks, the floorplan and scan check with
+its failing demonstration, the flow checks on their bad inputs, and `signoff run
+--early` on the placed database. It took 13 minutes 26 seconds on a clean clone of
+7cef0c3. `make signoff` lays ECO 2 out from a clean checkout and signs it off, about
+three hours on 8 threads, so it runs outside CI.
