@@ -143,8 +143,8 @@ What is open
 Files
 -----
 
-The first trial's logs: ``build/eco2/*/`` of the working tree, its sign-off in
-``build/signoff/eco2-preview/``, the own checks in ``build/eco2/checks/`` and the
-``scan_en`` reports in ``build/eco2/final/scan_en_*.txt``. The bench runs on release
+The first trial's logs: ``build/eco2-trial1/*/`` of the working tree, its sign-off in
+``build/signoff/eco2-preview/``, the own checks in ``build/eco2-trial1/checks/`` and the
+``scan_en`` reports in ``build/eco2-trial1/final/scan_en_*.txt``. The bench runs on release
 1.1's RTL and on the mended RTL: ``build/signoff/tb11*`` and ``build/signoff/tb12*``;
 the hand-made mutants: ``build/eco2-mut/`` and ``build/signoff/mut-*``.
