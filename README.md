@@ -187,6 +187,6 @@ That runs `make eco2-src`, then `signoff run signoff/wqe_engine_eco2.toml --only
 lock,design,bench,coverage,mutants` on the patched copy, then ECO 2's synthesis,
 floorplan, scan swap and placement with their checks, the floorplan and scan check with
 its failing demonstration, the flow checks on their bad inputs, and `signoff run
---early` on the placed database. It took 13 minutes 26 seconds on a clean clone of
-7cef0c3. `make signoff` lays ECO 2 out from a clean checkout and signs it off, about
+--early` on the placed database. It took 11 minutes 46 seconds on a clean clone of
+71ddccb. `make signoff` lays ECO 2 out from a clean checkout and signs it off, about
 three hours on 8 threads, so it runs outside CI.
