@@ -614,9 +614,9 @@ ECO 2
 -----
 
 ECO 2 changes four behaviours of release 1.1, which :doc:`interface` and :doc:`plan`
-give: QUEUE_STATUS busy covers a fetch from its context update, the doorbell,
-read-request and segment ports stay closed from the start of a BIST run until the next
-core reset, a core reset keeps the BIST results, and ``scan_en`` is timed in shift mode
+give: QUEUE_STATUS busy covers a fetch from its context update, the doorbell and
+read-request ports stay closed and the decoder reads nothing from the pool from the
+start of a BIST run until the next core reset, a core reset keeps the BIST results, and ``scan_en`` is timed in shift mode
 against its 4 ns budget. Its layout is not yet signed off (``runs/020-eco2.rst``), so
 the top keeps release 1.1's views, and with them release 1.1's behaviour in those four
 points: there, the ports reopen when ``mbist_en`` falls after a run, and you must hold
@@ -627,8 +627,9 @@ Running BIST
 
 BIST is an offline test of all 17 macros at speed. You run it at the register port, and a
 run leaves the memories and the queue state meaningless, so a core reset must follow it.
-From the start of a run until that reset the doorbell, read-request and segment ports
-stay closed, also after ``mbist_en`` falls. The sequence after traffic is:
+From the start of a run until that reset the doorbell and read-request ports stay
+closed and the decoder reads nothing from the pool, also after ``mbist_en`` falls, so
+the segment port sends only the beats already read. The sequence after traffic is:
 
 .. list-table::
    :header-rows: 1

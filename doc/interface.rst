@@ -308,9 +308,10 @@ Test
 ``mbist_en`` takes effect at the third ``clk_core`` edge after it changes, or at the
 fourth if it changes within the setup window of the first. ``db_ready`` falls or rises at
 that edge, and ``cpl_ready`` stays high from there while ``mbist_en`` is high. Once a BIST
-run has started, ``db_ready``, ``rdreq_valid`` and ``seg_valid`` stay low until the next
-core reset, also after ``mbist_en`` falls, since the run leaves every queue, pool and slot
-state meaningless.
+run has started, ``db_ready`` and ``rdreq_valid`` stay low until the next core reset,
+also after ``mbist_en`` falls, and the decoder reads nothing from the pool, so
+``seg_valid`` stays low once the beats already read have left. The run leaves every
+queue, pool and slot state meaningless.
 
 ``mbist_done`` stays high from an earlier run until ``rst_reg_n`` is asserted, so for a
 later run you wait for MBIST_CONTROL bit 1.

@@ -435,8 +435,9 @@ results are copied to ``clk_reg`` registers that only ``rst_reg_n`` clears, and
 therefore either loses the run, so that ``mbist_done`` does not rise for it, or leaves
 its results to be copied. After ``mbist_en`` has been high, you must apply
 ``rst_core_n`` before functional use. A run overwrites every memory that the queue
-state points into, so from its start until the next core reset the doorbell,
-read-request and segment ports stay closed, also after ``mbist_en`` falls.
+state points into, so from its start until the next core reset the doorbell and
+read-request ports stay closed and the decoder reads nothing from the pool, also after
+``mbist_en`` falls. Beats that the decoder had already read still leave.
 
 Memories
 --------

@@ -21,8 +21,8 @@ macros hatched along the south edge.
 **This commit holds release 1.1, signed off (run 019), and ECO 2's design, verified at
 RTL but not yet laid out: release 1.2 is not signed off.** ECO 2 makes the QUEUE_STATUS
 busy bit cover a fetch from its context update until its read has been issued and its
-data has left the pool, keeps the doorbell, read-request and segment ports closed from
-the start of a BIST run until the next core reset, keeps the BIST results through a
+data has left the pool, keeps the doorbell and read-request ports closed and the decoder
+from reading the pool from the start of a BIST run until the next core reset, keeps the BIST results through a
 core reset, and times `scan_en` in shift mode, as `doc/interface.rst` and
 `doc/plan.rst` specify. The ID stays 0x5751_0002, so software cannot tell ECO 2 from
 release 1.1 by it.
