@@ -167,6 +167,15 @@ Repair after routing
    ``flow/eco_route.tcl`` routes the changed nets in a session of its own (the
    detailed router stopped with signal 11 when it ran in the timing session) and
    fills the rows again; those delay cells also aim for ``ECO_HOLD_MARGIN``.
+
+   The timer's slew count leaves out the SDC's clock-path limit (80 ps), so the stage
+   measures each clock net itself: the worst slew at its input pins over SS and FF,
+   against the limit less 2 ps for the rerouting. A clock net over that is a failure,
+   and on the way to routing its driving buffer is resized, one size at a time from
+   BUFx4, BUFx8 and BUFx12 up to BUFx16f and BUFx24 in the same threshold voltage,
+   until the routed parasitics put it under. On the first ECO 2 trial's routed
+   database (run 020), this took three tree nets from 83.3, 82.5 and 80.0 ps to 76.2,
+   77.7 and 74.7 ps with one BUFx24 and two BUFx16f, six nets to route again.
    ``scripts/wire_changes.py`` compares the routed DEF with the final one net by net
    (``build/flow/final/wires.txt``).
 

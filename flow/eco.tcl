@@ -55,6 +55,53 @@ proc load_mode {mode} {
   set_gate_enables $mode
 }
 
+# Clock-path transition. The timer's slew count leaves out the SDC's clock-path limit
+# (set_max_transition -clock_path), so each clock net is measured here: the worst slew
+# at its input pins over both corners, against that limit less clock_slew_guard, which
+# allows for the change in parasitics when a resized buffer's nets are routed again.
+set clock_slew_guard 2.0
+proc clock_slew_limit {} {
+  set file [open constraints/clocks.sdc]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_max_transition\s+-clock_path\s+(\S+)\s} $text -> limit]
+      || ![string is double -strict $limit]} {
+    error "eco: no clock-path transition limit in constraints/clocks.sdc"
+  }
+  return $limit
+}
+set clock_slew_target [expr {[clock_slew_limit] - $clock_slew_guard}]
+
+# worst slew at the input pins of a net in the timer, in ps
+proc net_input_slew {sta_net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# clock nets over the target, each as {net name, worst slew}
+proc clock_slew_misses {} {
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "eco: clock net [$net getName] is not in the timer"
+    }
+    set worst [net_input_slew $sta_net]
+    if {$worst > $::clock_slew_target} {
+      lappend misses [list [$net getName] $worst]
+    }
+  }
+  return $misses
+}
+
 # endpoints below zero on one side
 proc failing {side} {
   return [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
@@ -77,6 +124,13 @@ proc time_modes {label} {
     incr failures [expr {$setup + $hold + $electrical}]
     set ::worst_hold [expr {min($::worst_hold, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
   }
+  set ::clock_misses [clock_slew_misses]
+  puts [format "eco: %-6s %d clock nets over %.1f ps (the %.1f ps clock-path limit less %.1f)" \
+    $label [llength $::clock_misses] $::clock_slew_target [clock_slew_limit] $::clock_slew_guard]
+  foreach miss $::clock_misses {
+    puts [format "eco: %-6s clock net %s at %.1f ps" $label {*}$miss]
+  }
+  incr failures [llength $::clock_misses]
   return $failures
 }
 set failures [time_modes before]
@@ -184,6 +238,38 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Each clock net over the target gets a larger driving buffer of the same threshold
+# voltage, one size at a time up to BUFx24, until its routed parasitics give a slew
+# under the target. The trees are built of BUFx4 to BUFx12, and one layout had a tree
+# net of 75 by 53 um with five loads at 83.3 ps at SS.
+set buffer_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+foreach miss $::clock_misses {
+  lassign $miss name worst
+  set sta_net [sta::find_net $name]
+  set drivers [get_pins -of_objects $sta_net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    puts "eco: clock net $name has [llength $drivers] drivers, not resized"
+    continue
+  }
+  set cell [get_cells -of_objects [lindex $drivers 0]]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(L|R|SL)$} $master -> size vt]
+      || [set index [lsearch -exact $buffer_sizes $size]] < 0} {
+    puts "eco: clock net $name is driven by $master, not resized"
+    continue
+  }
+  set slew $worst
+  foreach larger [lrange $buffer_sizes [expr {$index + 1}] end] {
+    replace_cell $cell ${larger}_ASAP7_75t_$vt
+    set slew [net_input_slew $sta_net]
+    if {$slew <= $clock_slew_target} {
+      break
+    }
+  }
+  puts [format "eco: clock net %s %.1f to %.1f ps, %s from %s to %s" $name $worst $slew \
+    [get_full_name $cell] $master [get_property $cell ref_name]]
+}
+
 # Repair what fails in each mode: hold, then setup, then slew and load. The HB delay
 # cells are freed for hold as at global route. Each repair runs only where its check
 # fails, since repair_design stops on some nets of a routed database (RSZ-0074) even
@@ -208,6 +294,7 @@ foreach mode {func mbist shift} {
   }
 }
 load_mode func
+puts [format "eco: %d clock nets over %.1f ps after the repair" [llength [clock_slew_misses]] $clock_slew_target]
 
 # Legalize the new and resized cells while every other cell stays locked.
 set fresh {}
