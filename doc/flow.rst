@@ -119,7 +119,11 @@ Clock trees
    ``BUFx12f`` of its own in the channel it faces, fed from the leaf net whose arrival
    best matches the flops that write the macro. A port register more than 20 ps from
    its clock's mean arrival moves to the leaf within 50 um whose flops arrive nearest
-   the mean, because the port budgets count from that mean. ``flow/repair.tcl`` repairs
+   the mean, because the port budgets count from that mean. A tree buffer that drives
+   only buffers and stands more than 30 um outside their box moves to their middle, with
+   its dummy loads, and a tree net with eight buffer loads or more spread over more than
+   60 um gets a copy of its driver for its far half, so that no tree net carries its
+   loads at the far end of a long wire. ``flow/repair.tcl`` repairs
    setup and then hold in the functional, BIST and shift modes in turn, at SS and FF,
    with the ``HB`` delay cells freed for hold. In shift mode the clock gates' ``SE``
    pins are set to unknown first, because the kit's clock gate passes no rising edge
@@ -173,9 +177,9 @@ Repair after routing
    against the limit less 2 ps for the rerouting. A clock net over that is a failure,
    and on the way to routing its driving buffer is resized, one size at a time from
    BUFx4, BUFx8 and BUFx12 up to BUFx16f and BUFx24 in the same threshold voltage,
-   until the routed parasitics put it under. On the first ECO 2 trial's routed
-   database (run 020), this took three tree nets from 83.3, 82.5 and 80.0 ps to 76.2,
-   77.7 and 74.7 ps with one BUFx24 and two BUFx16f, six nets to route again.
+   until the routed parasitics put it under. Tried in run 021 on the routed database
+   of run 020's first trial, this took three tree nets from 83.3, 82.5 and 80.0 ps to
+   76.2, 77.7 and 74.7 ps with one BUFx24 and two BUFx16f, six nets to route again.
    ``scripts/wire_changes.py`` compares the routed DEF with the final one net by net
    (``build/flow/final/wires.txt``).
 

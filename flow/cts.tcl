@@ -330,12 +330,7 @@ foreach clock {clk_core clk_reg} {
   }
   puts [format "cts: %s mean %.1f ps, %d port registers moved" $clock $mean $moved]
 }
-# The last level of the register tree drove 14 leaf and macro buffers over 90 to
-# 110 um, and after routing the far ends of such nets reached 85 to 96 ps of
-# transition at SS, against the 80 ps limit. The placement estimate does not rank
-# these nets reliably, so each tree net with eight buffer loads or more over more than
-# 60 um is split in two along its longer side, and a copy of its driver, fed from the
-# same net, drives the far half. Each driver stands at the middle of its half.
+# the middle of a set of instance pins
 proc middle {iterms} {
   set xs {}
   set ys {}
@@ -346,6 +341,91 @@ proc middle {iterms} {
   }
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
+# a dummy load that the tree builder adds to balance a branch: an input whose cell is
+# not a buffer and drives nothing
+proc dummy_load {iterm} {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The tree builder leaves each upper tree buffer at its branch point, and where the
+# sinks below a branch lie to one side, 70 to 100 um from it, the whole net's wire runs
+# from there to loads bunched at its far end: one such net reached 125 ps of transition
+# at SS after routing, against the 80 ps limit, and a BUFx24 brought it only to 122.
+# Each tree buffer that drives only buffers (and dummy loads) and stands more than
+# 30 um outside the box of the buffers it drives moves to their middle, so that the long
+# wire is its input, with one load at its end, and its dummy loads move with it. The
+# port buffers' chain stays. The moves are found from the tree as built, then made.
+set reloc_outside [expr {30 * $dbu}]
+set moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set drive [driver $net]
+  if {$drive eq "NULL" || ![string match BUF* [[[$drive getInst] getMaster] getName]]
+      || ![string match clkbuf_* [[$drive getInst] getName]]
+      || [string match clkbuf_port_* [[$drive getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[dummy_load $iterm]} {
+        lappend dummies [$iterm getInst]
+        continue
+      }
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set loads {}
+        break
+      }
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lassign [[$drive getInst] getLocation] x y
+  set outside [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x) + max(0, $x - [tcl::mathfunc::max {*}$xs])
+    + max(0, [tcl::mathfunc::min {*}$ys] - $y) + max(0, $y - [tcl::mathfunc::max {*}$ys])}]
+  if {$outside > $reloc_outside} {
+    lappend moves [list [$drive getInst] [middle $loads] [expr {$outside / double($dbu)}] [$net getName] [llength $loads] $dummies]
+  }
+}
+foreach move $moves {
+  lassign $move inst place outside name count dummies
+  lassign $place x y
+  $inst setLocation $x $y
+  foreach dummy $dummies {
+    $dummy setLocation $x $y
+  }
+  puts [format "cts: %s stood %.0f um outside its %d loads, moved to their middle" $name $outside $count]
+}
+puts "cts: [llength $moves] tree buffers moved to their loads"
+
+# The last level of the register tree drove 14 leaf and macro buffers over 90 to
+# 110 um, and after routing the far ends of such nets reached 85 to 96 ps of
+# transition at SS, against the 80 ps limit. The placement estimate does not rank
+# these nets reliably, so each tree net with eight buffer loads or more over more than
+# 60 um is split in two along its longer side, and a copy of its driver, fed from the
+# same net, drives the far half. Each driver stands at the middle of its half, and
+# dummy loads stay with the first and move to it.
 set split_loads 8
 set split_span [expr {60 * $dbu}]
 set wide {}
@@ -358,8 +438,13 @@ foreach net [$block getNets] {
     continue
   }
   set loads {}
+  set dummies {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
+      if {[dummy_load $iterm]} {
+        lappend dummies [$iterm getInst]
+        continue
+      }
       if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set loads {}
         break
@@ -376,12 +461,12 @@ foreach net [$block getNets] {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {$width + $height > $split_span} {
-    lappend wide [list $net $drive $loads [expr {$width >= $height ? 0 : 1}] [expr {($width + $height) / double($dbu)}]]
+    lappend wide [list $net $drive $loads [expr {$width >= $height ? 0 : 1}] [expr {($width + $height) / double($dbu)}] $dummies]
   }
 }
 set split 0
 foreach entry $wide {
-  lassign $entry net drive loads axis span
+  lassign $entry net drive loads axis span dummies
   set loads [lsort -integer -index $axis $loads]
   set half [expr {[llength $loads] / 2}]
   set near [lmap load [lrange $loads 0 [expr {$half - 1}]] {lindex $load 2}]
@@ -404,6 +489,9 @@ foreach entry $wide {
   $copy setPlacementStatus PLACED
   lassign [middle $near] x y
   $inst setLocation $x $y
+  foreach dummy $dummies {
+    $dummy setLocation $x $y
+  }
   incr split
   puts [format "cts: %s over %.0f um split, %d loads kept and %d moved to %s" \
     [$net getName] $span [llength $near] [llength $far] $name]
