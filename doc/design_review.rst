@@ -248,7 +248,8 @@ ECO 2
 ECO 2 mends three faults of release 1.1's logic and one gap in its constraints. Each
 logic fault is held by a test that fails on release 1.1's RTL and passes on the mended
 RTL (:doc:`verification`). ECO 2 is laid out anew by the release flow rather than as a
-change to release 1.1's layout (``runs/020-eco2.rst`` gives the reasons).
+change to release 1.1's layout (``runs/020-eco2.rst`` gives the reasons), and that
+layout, release 1.2, is signed off (``runs/021-eco2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -295,4 +296,4 @@ change to release 1.1's layout (``runs/020-eco2.rst`` gives the reasons).
      - minor
      - ECO 2's shift constraints leave ``scan_en`` free with its 4 ns input budget, and
        the flow repairs and sign-off times it in shift mode at SS, TT and FF.
-     - signoff slack and ``make eco2-scan-en``, run 020
+     - signoff slack and ``make eco2-scan-en``, run 021

@@ -692,7 +692,10 @@ up to 102 ps. The clock-tree stage now drives the ``clk_core`` port wire through
 of buffers and splits every tree net with eight buffer loads or more over 60 um. On the
 final layout of run 014, and again on that of the release run 015, the worst clock pin
 is 70.0 ps at SS (a leaf buffer's input), 66.9 ps at TT and 67.0 ps at FF in every
-mode, with flip-flop clock pins at 52.9 ps at worst (``make check-clock-slew``).
+mode, with flip-flop clock pins at 52.9 ps at worst (``make check-clock-slew``). The
+stage also moves each upper tree driver that stands more than 30 um outside the box of
+its loads to their middle, and on release 1.2's final layout (run 021) the worst clock
+pin is 58.2 ps at SS, 52.9 ps at TT and 52.5 ps at FF.
 
 Port timing
 -----------

@@ -179,6 +179,22 @@ macros.
      - 0
      - 885 router violations when stopped
      - not measured
+   * - 021, ECO 2, flow of 658c130 (tree buffers at their branch points)
+     - post-route repair (its extracted timing), cut off; repeated to global route
+     - +8.0
+     - 0
+     - +6.6
+     - 0
+     - 0 router violations
+     - 52.8%
+   * - 021, ECO 2, tree buffers moved to their loads (commit 732e4fe, release 1.2)
+     - final, signed off
+     - +23.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 52.8%
 
 From run 008 on, timing is extracted after detailed routing, the worst of SS, TT and FF
 as sign-off measures it, and area is the clock-tree stage's utilization, at which the
@@ -214,6 +230,9 @@ Other records:
   layout, the two trial layouts of earlier states of its patch, the first trial's
   sign-off (every check but three passing) and ``scan_en`` timing, the faults of the
   patch that the trials and the bench found, and what is open.
+* ``021-eco2.rst`` gives the layout of release 1.2: the clock nets of the first layout
+  that no driver size could mend and their cause in the clock-tree stage, the change,
+  the second layout, its sign-off, own checks and ``scan_en`` timing, and what is open.
 * ``009-mutants.rst`` gives the mutant and coverage runs and the tests they led to.
 * ``012-hold-correlation.rst`` measures the hold slack that extraction takes off the
   global-route estimate on run 011's databases, from which the 16 ps hold margin of
@@ -224,4 +243,6 @@ Other records:
   014's, apart from the simulator's run time. The rows named ``wqe_engine-eco1`` are
   ECO 1's, written by ``signoff run signoff/wqe_engine_eco1.toml --record`` on run
   017's layout, with the setup slack, hold slack and wire length then set to run 019's
-  figures to the precision of its record (``019-eco1.rst``).
+  figures to the precision of its record (``019-eco1.rst``). The rows named
+  ``wqe_engine-eco2`` are release 1.2's, written by ``signoff run
+  signoff/wqe_engine_eco2.toml --record`` on run 021's layout.

@@ -12,26 +12,27 @@ placed twice at the NIC top.
 
 ![layout](doc/layout.png)
 
-Release 1.0's routed block, 263.4 x 176.7 um (`make picture` on the final database):
-front unit orange, back unit green, control red, other logic, clock and hold cells grey,
-macros hatched along the south edge.
+Release 1.2's routed block, 263.4 x 176.7 um (`make picture` on ECO 2's final
+database, run 021): front unit orange, back unit green, control red, other logic, clock
+and hold cells grey, macros hatched along the south edge.
 
 ## Releases
 
-**This commit holds release 1.1, signed off (run 019), and ECO 2's design, verified at
-RTL but not yet laid out: release 1.2 is not signed off.** ECO 2 makes the QUEUE_STATUS
-busy bit cover a fetch from its context update until its read has been issued and its
-data has left the pool, keeps the doorbell and read-request ports closed and the decoder
-from reading the pool from the start of a BIST run until the next core reset, keeps the BIST results through a
-core reset, and times `scan_en` in shift mode, as `doc/interface.rst` and
-`doc/plan.rst` specify. The ID stays 0x5751_0002, so software cannot tell ECO 2 from
-release 1.1 by it.
+**This commit holds release 1.2 (ECO 2), signed off in run 021 (SIGNOFF PASS of
+`signoff/wqe_engine_eco2.toml`, every mode at SS, TT and FF) on the layout of commit
+732e4fe, whose design and flow this commit keeps.**
+ECO 2 makes the QUEUE_STATUS busy bit cover a fetch from its context update until its
+read has been issued and its data has left the pool, keeps the doorbell and
+read-request ports closed and the decoder from reading the pool from the start of a
+BIST run until the next core reset, keeps the BIST results through a core reset, and
+times `scan_en` in shift mode, as `doc/interface.rst` and `doc/plan.rst` specify. The
+ID stays 0x5751_0002, so software cannot tell release 1.2 from release 1.1 by it.
 
 | release | design | how to build | sign-off |
 |---|---|---|---|
 | 1.0 | `rtl/`, `tb/`, `models/`, `constraints/`, `design.json`, frozen | `make signoff-release` (`make final views`, `signoff run signoff/wqe_engine.toml`, `make check-own`) | SIGNOFF PASS with the release bars (run 015; again in run 019 from a clean clone) |
 | 1.1 | release 1.0 with `eco/eco1/*.patch`, as an all-layer ECO on release 1.0's layout | `make eco1 eco1-views`, then `signoff run signoff/wqe_engine_eco1.toml`, at commit 29fcfde | SIGNOFF PASS with the release bars, every mode at SS, TT and FF (run 019) |
-| 1.2 | release 1.1 with `eco/eco2/*.patch` (RTL, bench and shift constraints), laid out anew | `make signoff` (`make eco2 eco2-views`, `signoff run signoff/wqe_engine_eco2.toml`, `make check-own-eco2`) | not yet run on this commit's patch; two trial layouts of earlier states of the patch (run 020) |
+| 1.2 | release 1.1 with `eco/eco2/*.patch` (RTL, bench and shift constraints), laid out anew | `make signoff` (`make eco2 eco2-views`, `signoff run signoff/wqe_engine_eco2.toml`, `make check-own-eco2`) | SIGNOFF PASS, every mode at SS, TT and FF (run 021); own checks pass |
 
 ECO 2 is laid out anew by the release flow, not made on release 1.1's layout. The ECO 1
 stage copies changed registers' cones into a database and pairs registers by name, and
@@ -52,35 +53,34 @@ alone.
 ## Targets and results
 
 Release 1.1's figures come from run 019 (`runs/019-eco1.rst`), on which this commit's
-release 1.1 is built. The ECO 2 column gives the bench on this commit's patch and, marked
-as such, the first trial layout of run 020 (`runs/020-eco2.rst`), made from commit
-d735483, whose RTL has since changed in the request queue's occupancy count and in how
-the busy search is written. The macros' Liberty is typical only, so every timing and
-power figure that involves them is an estimate.
+release 1.1 is built. Release 1.2's come from run 021 (`runs/021-eco2.rst`): the
+layout, sign-off and own checks of commit 732e4fe, whose design, flow and constraints
+this commit keeps. The macros' Liberty is typical only, so every timing and power
+figure that involves them is an estimate.
 
-| target | specification | release 1.1 (run 019) | ECO 2 | where |
+| target | specification | release 1.1 (run 019) | release 1.2 (run 021) | where |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +38.2 ps at SS in func and mbist (TT +146.3, FF +194.5); shift +913.8 ps | trial: +16.2 ps at SS (TT +229.6, FF +276.0); shift +874.6 ps, with `scan_en` free | signoff slack |
-| hold | met at SS, TT and FF, 8 ps uncertainty | +13.3 ps SS, +11.6 TT, +7.0 FF | trial: +21.4 ps SS, +13.6 TT, +6.1 FF | signoff slack |
-| `scan_en` in shift | 4 ns input budget, setup and hold | not timed (case analysis in every mode) | trial: setup +1,935 ps at SS, hold +56.1 ps at FF over 15,572 endpoints | `make eco2-scan-en` |
-| port registers | within 30 ps of the mean clock arrival | 28.1 ps | trial: 33.8 ps at SS (sign-off limit 50) | signoff clocks |
-| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.5 TT, 66.6 FF | trial: 83.3 ps at SS (miss), 78.3 TT, 78.8 FF | `make check-clock-slew` |
-| slew, load | Liberty's limits | no pin over; worst 310 ps at SS (limit 320) | trial: no pin over; worst 269 ps | signoff electrical |
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | WNS +38.2 ps at SS in func and mbist (TT +146.3, FF +194.5); shift +913.8 ps | WNS +23.8 ps at SS in func and mbist; at TT +108.5 and FF +145.5, both at an output port; shift +915.1 ps, with `scan_en` free | signoff slack |
+| hold | met at SS, TT and FF, 8 ps uncertainty | +13.3 ps SS, +11.6 TT, +7.0 FF | +20.6 ps SS, +12.9 TT, +7.3 FF | signoff slack |
+| `scan_en` in shift | 4 ns input budget, setup and hold | not timed (case analysis in every mode) | setup +2,413 ps at SS, hold +19.9 ps at FF over 15,572 endpoints | `make eco2-scan-en` |
+| port registers | within 30 ps of the mean clock arrival | 28.1 ps | 25.5 ps at SS (sign-off limit 50) | signoff clocks |
+| clock transition | at most 80 ps on every clock pin | 70.0 ps at SS, 66.5 TT, 66.6 FF | 58.2 ps at SS, 52.9 TT, 52.5 FF | `make check-clock-slew` |
+| slew, load | Liberty's limits | no pin over; worst 310 ps at SS (limit 320) | no pin over; worst 267 ps (FF) | signoff electrical |
 | segment bus rate | at least 900 beats per 1,000 cycles | 971 (workload run), 982 interleaved | 971, 982 | bench |
 | context bank rate | at least 490 RMWs per 1,000 cycles on a saturated bank | 500 | 500 | bench |
 | pool read to segment pins | at most 7 cycles (first beat 6) | 7 and 6, held by RTL assertions | the same | bench |
-| MBIST | every macro at 1.0 GHz, failing bit against its own macro | all 17 macros; a run of 2,565 `clk_core` cycles (2,561 by the testbench's count from its sample of `reg_ack`) on the RTL and both netlists | the same on the RTL | bench, gatesim |
-| ECO 2 logic | QUEUE_STATUS busy over fetches in flight, ports closed after a BIST run, BIST results kept through a core reset | the `registers`, `mbist` and `mbist_fault` runs of the ECO 2 bench fail | 12 of 12 runs pass on the patched RTL; trial netlists: gatesim 24 of 24 | bench, gatesim |
-| equivalence | final netlist equal to the synthesized one and to the RTL | pass: 15,433 registers and 411 outputs proved | trial: pass, 15,432 registers and 411 outputs | signoff equiv, rtl |
-| frozen layout | outline, ports, pins and pin order of release 1.0 | all kept | trial: all kept | signoff frozen |
-| outline | die_area_um2 at most 46,540 | 46,537 | trial: 46,537 | signoff goals |
-| utilization | 53% at RTL freeze | 53.6% final (cells 11,729 um2) | trial: 52.8% after the clock tree, 53.9% final | `make check-util` |
-| routing | no overflow, no DRC | 0 router violations, 0 opens and shorts; DRC 0 on the deck's windows | trial: 0 violations, opens and shorts; DRC 0 on the deck's windows | signoff routing, drc |
-| LVS | clean | pass | trial: pass | signoff lvs |
-| static IR drop | at most 3% per rail | 1.38% (9.68 mV) at 105.9 mW | trial: 1.26% (8.79 mV) at 105.9 mW | signoff ir, power |
-| SLVT share | at most 32% of cells | 0.3% | trial: 0.3% | `make check-slvt` |
-| scan | 20 chains within 5% | 20 chains of 771 to 772 flops; shift simulation passes | trial: the same | `make check-chains`, `make check-scan-shift` |
-| four-state reset | no control output unknown after reset | passes on the netlist and the patched RTL | passes on this commit's RTL; the trial's RTL did not compile in Icarus | `make check-xreset` |
+| MBIST | every macro at 1.0 GHz, failing bit against its own macro | all 17 macros; a run of 2,565 `clk_core` cycles (2,561 by the testbench's count from its sample of `reg_ack`) on the RTL and both netlists | the same, on the RTL and both netlists | bench, gatesim |
+| ECO 2 logic | QUEUE_STATUS busy over fetches in flight, ports closed after a BIST run, BIST results kept through a core reset | the `registers`, `mbist` and `mbist_fault` runs of the ECO 2 bench fail | 12 of 12 runs pass; gatesim 24 of 24 | bench, gatesim |
+| equivalence | final netlist equal to the synthesized one and to the RTL | pass: 15,433 registers and 411 outputs proved | pass: 15,433 registers and 411 outputs proved | signoff equiv, rtl |
+| frozen layout | outline, ports, pins and pin order of release 1.0 | all kept | all kept | signoff frozen |
+| outline | die_area_um2 at most 46,540 | 46,537 | 46,537 | signoff goals |
+| utilization | 53% at RTL freeze | 53.6% final (cells 11,729 um2) | 52.8% after the clock tree, 53.8% final (cells 11,851 um2) | `make check-util` |
+| routing | no overflow, no DRC | 0 router violations, 0 opens and shorts; DRC 0 on the deck's windows | no overflow; 0 router violations, 0 opens and shorts; DRC 0 on the deck's windows | signoff routing, drc |
+| LVS | clean | pass | pass | signoff lvs |
+| static IR drop | at most 3% per rail | 1.38% (9.68 mV) at 105.9 mW | 1.26% (8.79 mV) at 105.7 mW | signoff ir, power |
+| SLVT share | at most 32% of cells | 0.3% | 0.3% | `make check-slvt` |
+| scan | 20 chains within 5% | 20 chains of 771 to 772 flops; shift simulation passes | the same | `make check-chains`, `make check-scan-shift` |
+| four-state reset | no control output unknown after reset | passes on the netlist and the patched RTL | passes on the netlist and the RTL | `make check-xreset` |
 | verification | bench passes, 90% coverage, mutants | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20 | 12 of 12 runs, 99.6% lines, 99.0% branches, mutants 30/30 and 20/20; 12 of 13 hand-made mutants of the mend caught, the last one unobservable | signoff bench, coverage, mutants |
 
 ## What is closed and what is open
@@ -99,35 +99,33 @@ Closed for release 1.1 (ECO 1, run 019): clearing counters and ID revision 2, as
 all-layer ECO on release 1.0's layout with every cell kept in place, signed off with the
 release bars; its views are under `views/eco1/`.
 
-Closed for ECO 2: its specification in `doc/interface.rst` and `doc/plan.rst`, the
-review rows F1 to F4, the RTL, bench and constraint patches, and their verification at
-RTL. The ECO 2 bench (`signoff run signoff/wqe_engine_eco2.toml --only
-lock,design,bench`, also in CI) passes all twelve runs, and its `registers`, `mbist` and
-`mbist_fault` runs fail on release 1.1's RTL (`doc/verification.rst`). Of thirteen
-hand-made mutants of the mend twelve are caught, and the one left, the busy search
-without the fetch result stage, cannot change an output. The flow, the make targets and
-the sign-off configuration of the new layout ran through a full trial (run 020), whose
-sign-off passed every check but the three it could not pass yet.
+Closed for release 1.2 (ECO 2, run 021): its specification in `doc/interface.rst` and
+`doc/plan.rst`, the review rows F1 to F4, the RTL, bench and constraint patches, and a
+new layout of the patched design by the release flow with release 1.0's outline, pins
+and pin order. `signoff run signoff/wqe_engine_eco2.toml` gives SIGNOFF PASS, every mode
+at SS, TT and FF with `scan_en` timed in shift, and `make check-own-eco2` passes. The
+ECO 2 bench passes all twelve runs, and its `registers`, `mbist` and `mbist_fault` runs
+fail on release 1.1's RTL (`doc/verification.rst`). Of thirteen hand-made mutants of
+the mend twelve are caught, and the one left, the busy search without the fetch result
+stage, cannot change an output. The views for the NIC top are under `views/eco2/`
+(`doc/integration.rst`), and the figures in `runs/signoff.csv`.
 
 Open:
-- Release 1.2: the layout of this commit's ECO 2 patch (`make signoff`, about three
-  hours on 8 threads), its views under `views/eco2/`, its figures in
-  `runs/signoff.csv`, and its sign-off and own checks. Until then ECO 2 is not signed
-  off, and the NIC top keeps release 1.1's views.
-- On the first trial layout the clock transition at SS reached 83.3 ps against 80
-  (`make check-clock-slew`), and the `clk_core` port registers spread 33.8 ps about
-  their mean against the plan's 30; both are to be judged again on the new layout.
-- The `scan_en` tree of the trial is a chain of about 40 buffers (3.85 ns at SS); it
-  meets the shift budget by 1.9 ns.
+- The `scan_en` tree is a chain of about 30 buffers (3.4 ns at SS from the port to the
+  farthest SE pin); it meets the shift budget by 2.4 ns, but a balanced tree would be
+  far shorter.
 - The post-route repair's own routing path (delay cells, then routing the changed
-  nets on the whole database, `flow/eco_route.tcl`) stays unproven; no layout since
-  release 1.0 has needed more than cell swaps.
+  nets on the whole database, `flow/eco_route.tcl`) has not yet run to its end on any
+  layout; every layout since release 1.0 has needed only cell swaps, and the one that
+  needed more (run 021's first layout) was not finished.
 - Mutant draw `--seed 4` on release 1.0 leaves 2 survivors (29 of 30 and 19 of 20
   caught), for which no port-visible test was found (`runs/009-mutants.rst`).
-- Release 1.0 and the ECO 1 stage have not been rebuilt at this commit. The scripts
-  that load several modes in one session now take the case analysis on `scan_en` off
-  before the shift constraints, which release 1.0's constraints set again, but no
-  rebuild has shown release 1.0's databases unchanged by it.
+- Release 1.0 and the ECO 1 stage have not been rebuilt at this commit, and
+  `make signoff-release` would not give run 015's databases: the clock-tree stage now
+  moves tree buffers that stand far from their loads (`doc/flow.rst`), and the scripts
+  that load several modes in one session take the case analysis on `scan_en` off
+  before the shift constraints. Release 1.0's and 1.1's figures stand for the layouts
+  of runs 015 and 019.
 - The macros' timing and power views are typical only, so their figures are estimates.
 
 ## Repeatability
@@ -187,6 +185,7 @@ That runs `make eco2-src`, then `signoff run signoff/wqe_engine_eco2.toml --only
 lock,design,bench,coverage,mutants` on the patched copy, then ECO 2's synthesis,
 floorplan, scan swap and placement with their checks, the floorplan and scan check with
 its failing demonstration, the flow checks on their bad inputs, and `signoff run
---early` on the placed database. It took 11 minutes 46 seconds on a clean clone of
-71ddccb. `make signoff` lays ECO 2 out from a clean checkout and signs it off, about
-three hours on 8 threads, so it runs outside CI.
+--early` on the placed database. It took 16 minutes 4 seconds on a clean clone of
+732e4fe, run beside a detailed route. `make signoff` lays ECO 2 out from a clean
+checkout and signs it off, about four and a half hours on 8 threads (run 021), so it
+runs outside CI.
