@@ -643,7 +643,7 @@ block are new, so the clock arrivals differ from release 1.1's.
        SS 203.6 to 324.1 ps on ``clk_core``, 187.9 to 268.1 ps on ``clk_reg``)
    * - SDC per mode
      - ``views/eco2/wqe_engine_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``; the shift
-       mode's leaves ``scan_en`` free with its 4 ns input delay
+       mode's SDC leaves ``scan_en`` free with its 4 ns input delay
    * - netlist, GDS, SPEF
      - built by ``make eco2-views`` into ``build/eco2/views/``, not committed
    * - ID register
