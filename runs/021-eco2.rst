@@ -43,8 +43,8 @@ own spread (55 um here, under its 60 um), and it skipped every net with a dummy 
 such as ``clknet_6_46`` (a ``CKINVDCx5p33`` beside the driver, 119 um from the farthest
 leaf buffer) and ``clknet_6_44``.
 
-The session that ran this layout ended in the repair stage's routing of the resized
-nets, so the layout was not signed off. The same flow, repeated in this run to global routing,
+The machine that ran this layout was shut down during the repair stage's routing of
+the resized nets, so the layout was not signed off. The same flow, repeated in this run to global routing,
 put the same three nets at the top of the placement estimate after the clock tree
 (160.4, 127.5 and 103.8 ps) and was stopped there, at setup +0.7 ps and hold +14.5 ps.
 
@@ -64,7 +64,7 @@ clock net slew at the placement estimate after the clock tree fell from 160.4 to
 The layout of release 1.2
 -------------------------
 
-``make eco2`` at commit 732e4fe, in the working tree, took the stages up to placement
+``make eco2`` at commit 732e4fe took the stages up to placement
 and scan stitching from the first layout (the same inputs), and made the clock tree
 and everything after it again at 8 threads. The global route ended without overflow
 (18.5% of the routing resources used, 648,438 um of global-route wire) at setup
