@@ -669,7 +669,8 @@ the segment port sends only the beats already read. The sequence after traffic i
      - expected
    * - 1
      - Raise ``mbist_en``.
-     - The doorbell, read-request and segment ports close. A fetch already under way
+     - The doorbell and read-request ports close, and the decoder starts no pool read.
+       Up to 16 segment beats already read still leave. A fetch already under way
        still presents its read request until the fabric accepts it, and the completion
        port stays open so that reads drain. The fabric must keep serving both.
    * - 2

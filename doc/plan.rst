@@ -412,10 +412,11 @@ and drops it once it sees the request fall. A started core access completes with
 MBIST
 -----
 
-MBIST is an offline test. While ``mbist_en`` is high the doorbell, read-request and
-segment ports are closed. The completion port stays open, and completions of the live
-epoch retire their tags with the data discarded, so that outstanding reads drain. A
-start is refused unless ``mbist_en`` is high and no read is outstanding.
+MBIST is an offline test. While ``mbist_en`` is high the doorbell and read-request ports
+are closed and the decoder starts no pool read, so only the segment beats already read
+still leave. The completion port stays open, and completions of the live epoch retire
+their tags with the data discarded, so that outstanding reads drain. A start is refused
+unless ``mbist_en`` is high and no read is outstanding.
 
 Closing the read-request port stops new fetches. Every fetch that the issuer had popped
 before ``mbist_en`` rose still completes its context update and, if it issues a read,
